@@ -209,12 +209,14 @@ coprocessors' and AXI4-Lite master's port registers within 50 ps of that mean
 (the fabric's own skew window is 100 ps).
 
 ``cfg_phase`` toggles every core cycle and is sampled on every ``core_clk``
-edge by the fabric's divide flop, whose output is cfg_clk. The AXI4-Lite
-master must derive its clock from the same ``cfg_phase`` by the same rule (a
-flop on ``core_clk`` that loads it), so that its rising edges and the
-fabric's are the same ``core_clk`` edges. A cfg_clk cycle starts at a
-``core_clk`` edge where the flop has loaded 1. ``cfg_phase`` is never reset
-by the fabric and must run through both resets.
+edge by a port register. The divide flop, whose output is cfg_clk, loads the
+inverse of that register, so after each edge cfg_clk equals the value that
+``cfg_phase`` had before the edge. The AXI4-Lite master must derive its clock
+from the same ``cfg_phase`` by that rule (a flop on ``core_clk`` that loads
+it), so that its rising edges and the fabric's are the same ``core_clk``
+edges. A cfg_clk cycle starts at a ``core_clk`` edge where ``cfg_phase`` was
+1. The rule holds only while ``cfg_phase`` toggles, which it must do from
+power-on, through both resets. The fabric never resets it.
 
 The AXI4-Lite master must be reset with ``cfg_rst_n``. A cfg reset alone
 drops any transaction that the slave had already taken, without a response.

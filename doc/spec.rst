@@ -301,11 +301,15 @@ are derated by 10% and every figure that rests on them is an estimate.
 ===================
 
 ``core_clk`` enters at the southwest corner. ``clock_root`` makes cfg_clk
-(2.222 ns) with a divide flop that loads the chip-wide ``cfg_phase`` input on
-every ``core_clk`` edge. ``cfg_phase`` toggles every core cycle, and the chip
-derives the AXI4-Lite master's clock from the same signal, so the fabric's
-cfg_clk and the master's clock are in phase from the first cycle. The divide
-flop is never reset. In shift mode the bypass mux clocks the cfg_clk
+(2.222 ns) from the chip-wide ``cfg_phase`` input. A port register on the
+core tree samples ``cfg_phase`` on every ``core_clk`` edge, and the divide
+flop loads the inverse of that register. The divide flop takes its clock
+from an early tap of the trunk (section 6), so it cannot be a port register
+itself. ``cfg_phase`` toggles every core cycle, so the divide flop holds
+after each edge the value that ``cfg_phase`` had before it, as a flop loading
+the port directly would. The chip derives the AXI4-Lite master's clock from
+the same signal by that rule, so the fabric's cfg_clk and the master's clock
+are in phase from the second cycle. Neither flop is reset. In shift mode the bypass mux clocks the cfg_clk
 registers from ``core_clk`` so that every flop shifts at 10 ns. cfg_clk
 clocks only the AXI4-Lite slave and CTRL. The modes are listed in the table
 below.

@@ -208,12 +208,22 @@ module axi_regs
   // Checks
   // ==========================================================================
 
+  // A random start state need not meet the checks, so they apply from the
+  // first reset on.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge cfg_clk) begin
     open_last <= cfg_open;
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (!open_last) begin
+    if (!open_last && checks_on) begin
       closed_aw: assert (!(axi_awvalid && axi_awready));
       closed_w:  assert (!(axi_wvalid && axi_wready));
       closed_b:  assert (!(axi_bvalid && axi_bready));

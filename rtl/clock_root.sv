@@ -16,13 +16,22 @@ module clock_root (
   output logic cfg_open
 );
 
+  logic phase_q;
   logic divided_clk;
 
-  // Divide flop
-  // It loads the chip-wide phase every cycle and is never reset, so cfg_clk
-  // keeps running through both resets and matches the AXI master's clock.
+  // Phase register and divide flop
+  // Neither is reset, so cfg_clk keeps running through both resets and
+  // matches the AXI master's clock. The divide flop is clocked early from
+  // its own tap, so the phase port is registered on the core tree first,
+  // and the divide flop loads its inverse. Because cfg_phase toggles every
+  // cycle, cfg_clk follows the phase exactly as a flop loading cfg_phase
+  // would.
   always_ff @(posedge core_clk) begin
-    divided_clk <= cfg_phase;
+    phase_q <= cfg_phase;
+  end
+
+  always_ff @(posedge core_clk) begin
+    divided_clk <= ~phase_q;
   end
 
   // Shift mode bypass

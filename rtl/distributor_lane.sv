@@ -253,8 +253,18 @@ module distributor_lane
   // Checks
   // ==========================================================================
 
+  // A random start state need not meet the checks, so they apply from the
+  // first reset on.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && checks_on) begin
       credit_range        : assert (credits <= 4'(CREDITS));
       send_without_credit : assert (!(send && credits == '0));
       credit_overflow     : assert (!(credit_pulse && !send && credits == 4'(CREDITS)));

@@ -88,8 +88,18 @@ module eng_ingress
   // Checks
   // ==========================================================================
 
+  // A random start state need not meet the checks, so they apply from the
+  // first reset on.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && checks_on) begin
       assert (!(accept && second_valid))
         else $error("eng_ingress: request accepted into a full skid buffer");
       assert (!(lookup_take && !lookup_valid))

@@ -447,6 +447,16 @@ module lcf_fabric
   // Checks
   // ==========================================================================
 
+  // A random start state need not meet the checks, so they apply from the
+  // first reset on.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The slices register ctl_open before gating their ports, so an engine port
   // may still transfer in the first two cycles after core_open falls.
   always_ff @(posedge core_clk) begin
@@ -456,7 +466,7 @@ module lcf_fabric
 
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < SLICES*PORTS; e++) begin
-      if (!core_open_prior) begin
+      if (!core_open_prior && checks_on) begin
         closed_lookup: assert (!(eng_req_valid[e] && eng_req_ready[e]));
         closed_result: assert (!eng_rsp_valid[e]);
       end

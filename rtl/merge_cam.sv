@@ -265,8 +265,18 @@ module merge_cam
   // Checks
   // ==========================================================================
 
+  // A random start state need not meet the checks, so they apply from the
+  // first reset on.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && checks_on) begin
       assert (!(allocate && ((next_free & ~free) != '0)))
         else $error("merge_cam: miss took an entry that is not FREE");
       assert ((next_free & (next_free - 1'b1)) == '0)

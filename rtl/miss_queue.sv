@@ -126,8 +126,18 @@ module miss_queue
   // Checks
   // ==========================================================================
 
+  // A random start state need not meet the checks, so they apply from the
+  // first reset on.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && checks_on) begin
       assert (!(write && count == (ENTRY_BITS+1)'(ENTRIES)))
         else $error("miss_queue: push into a full queue");
       assert (!(load && taken))

@@ -181,13 +181,23 @@ module request_xbar
   // Checks
   // ==========================================================================
 
+  // A random start state need not meet the checks, so they apply from the
+  // first reset on.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     open_last <= open;
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (!open_last) begin
+      if (!open_last && checks_on) begin
         closed_request: assert (!(cop_req_valid[p] && cop_req_ready[p]));
       end
     end

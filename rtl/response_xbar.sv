@@ -141,18 +141,28 @@ module response_xbar
   // Checks
   // ==========================================================================
 
+  // A random start state need not meet the checks, so they apply from the
+  // first reset on.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     open_last <= open;
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       for (int s = 0; s < SLICES; s++) begin
         beat_spacing: assert (!(fill_valid[s] && slice_load[s]));
       end
     end
     for (int p = 0; p < PORTS; p++) begin
-      if (!open_last) begin
+      if (!open_last && checks_on) begin
         closed_response: assert (!(cop_rsp_valid[p] && cop_rsp_ready[p]));
       end
     end

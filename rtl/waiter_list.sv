@@ -243,8 +243,18 @@ module waiter_list
   // Checks
   // ==========================================================================
 
+  // A random start state need not meet the checks, so they apply from the
+  // first reset on.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && checks_on) begin
       take_while_listed : assert (!(append_valid && !(next_valid && (free & next_onehot) != '0)));
       read_in_append    : assert (!(append_valid && read_issue));
       detach_in_append  : assert (!(append_valid && detach_valid && append_entry == detach_entry && append_beat == detach_beat));
