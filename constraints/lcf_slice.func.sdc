@@ -42,7 +42,12 @@ set engine_inputs  [get_ports {eng_req_valid* eng_req_data* eng_rsp_credit*}]
 set engine_outputs [get_ports {eng_req_ready* eng_rsp_valid* eng_rsp_tag* eng_rsp_data*}]
 
 set_input_delay  {*}$outside -max 475 $engine_inputs
-set_input_delay  {*}$outside -min 0   $engine_inputs
+
+# At the fabric, engine data changes at the mean arrival of the top's own
+# registers, which may lie up to the 100 ps skew window ahead of this
+# slice's registers, and the top adds only a port buffer. The engine inputs
+# therefore hold against data 100 ps ahead of the slice's own mean.
+set_input_delay  {*}$outside -min -100 $engine_inputs
 set_output_delay {*}$outside -max 475 $engine_outputs
 set_output_delay {*}$outside -min 0   $engine_outputs
 

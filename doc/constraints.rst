@@ -55,8 +55,16 @@ their wires (``set_max_delay -ignore_clock_latency``) and no hold check.
 
 The slice budgets follow from the top's plan. An engine port runs from the
 fabric's pin to the slice pin through the top's port buffer and a few microns
-of wire, since the slices' engine edges lie on the die edge. The slice takes
-the top's 445 ps plus 30 ps for that buffer and wire.
+of wire, since the slices' engine edges lie 5.4 um inside the die edge. The
+slice takes the top's 445 ps plus 30 ps for that buffer and wire.
+
+The hold budget of the engine inputs is the other way round. The engine's
+data changes at the mean arrival of the top's registers, and the skew
+window across the hierarchy lets those land up to 100 ps ahead of the
+slice's own registers, while the top adds only its port buffer. The slice
+therefore takes a minimum input delay of -100 ps on ``eng_req_*`` and
+``eng_rsp_credit`` and repairs their hold itself. Run 035 had 0 ps there,
+and the fabric missed hold at 1,596 engine inputs by up to 34.5 ps at FF.
 
 The ``miss_``, ``fill_``, ``stat_`` and ``ctl_`` ports, and the reset, are
 registered on both sides. A path from a top register to a slice register has

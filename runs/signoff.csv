@@ -4,15 +4,15 @@ lcf_slice,bench_burst_result_rate,4
 lcf_slice,bench_lone_lookup_rate,0.436
 lcf_slice,bench_lookup_rate,1
 lcf_slice,bench_own_line_lookup_rate,1
-lcf_slice,cell_area_um2,5057.01
+lcf_slice,cell_area_um2,5171.79
 lcf_slice,core_area_um2,12282.2
 lcf_slice,die_area_um2,12282.2
 lcf_slice,excepted_endpoints,0
 lcf_slice,exceptions,2
-lcf_slice,hold_slack_ns,0.005469
+lcf_slice,hold_slack_ns,0.007231
 lcf_slice,period_ns,1.111
-lcf_slice,power_mw,37.9618
-lcf_slice,setup_slack_ns,0.216229
+lcf_slice,power_mw,37.9973
+lcf_slice,setup_slack_ns,0.041454
 lcf_slice,synth_cells,24487
 lcf_slice,timed_endpoints,34136
-lcf_slice,wire_length_um,205024
+lcf_slice,wire_length_um,208281
