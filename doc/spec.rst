@@ -446,8 +446,9 @@ Die width                2 x 281.34                          562.68      562.68
 Channel between slices   set                                 11.52       11.50
 Row-end gap              (562.68 - 505.44 - 34.56) / 2       11.34       11.33,
                                                                          11.42
-Slice to die edge        set                                 2.00
-Band height              281.34 - 2 x (97.20 + 2.00)         82.94       82.94
+Slice to die edge        1.08 margin, 4 rows, 2.00 halo      4.20        4.22,
+                                                                         4.24
+Band height              281.34 - 2 x (97.20 + 4.20)         78.54       78.48
 =======================  ==================================  ==========  ======
 
 Channels and row-end gaps are both at most 12 um. Slices 0 to 3 form the
@@ -457,6 +458,14 @@ edge on the south edge. The band between the rows holds ``clock_root`` and
 ``axi_regs`` at the west end, each slice's response mux and request register
 beside its slice, and the arbiters and coprocessor registers at the east
 end.
+
+Every switching port of the top meets a port buffer. An engine port's
+buffer sits in the four rows between the die edge and its slice, so the
+port is two short nets, from the pin to the buffer and from the buffer to
+the slice pin. The row ends beside the slices carry soft placement
+blockages, which keep logic in the band, because wires from cells placed
+there reach the band only round the slices' corners. The clock trunk's
+buffers from the southwest pin still stand in the west row end.
 
 The pin counts of each edge, and the pitch they need, are listed in the table
 below. Top pins are on M5 (north, south) and on M4 and M6 (east, west). An
@@ -468,8 +477,8 @@ Edge    Pins                              Count  Span (um)               Pitch
 ======  ================================  =====  ======================  =========
 North   Engines 0 to 15 (133 each)        2,128  over slices 0 to 3      0.238
 South   Engines 16 to 31                  2,128  over slices 4 to 7      0.238
-East    Coprocessor ports (180 each)      720    band, 82.94, 2 layers   0.230
-West    AXI4-Lite 106, scan 274, resets   383    band, 82.94, 2 layers   0.433
+East    Coprocessor ports (180 each)      720    band, 78.54, 2 layers   0.218
+West    AXI4-Lite 106, scan 274, resets   383    band, 78.54, 2 layers   0.410
         2, ``cfg_phase`` 1
 Corner  ``core_clk``                      1      southwest, M6
 ======  ================================  =====  ======================  =========
@@ -523,6 +532,24 @@ the two levels add. A slice may drop 1.0% (6.3 mV at 0.63 V) from its M6
 straps, and the top's grid 2.0% (12.6 mV) from the bumps to the slice straps
 and the band rails. The analysis takes 1.5 mW for each of the 64 macros, all
 active, and a script adds the two levels for the flat figure.
+
+The top's grid is listed in the table below. M8 and M9 carry no signals, so
+they are filled with straps. Each rail's bumps lie 40 um apart and the other
+rail's 20 um off, so at an 8 um strap pitch per rail every bump lands on a
+crossing of its own rail's M8 and M9 straps. With straps only under the
+bumps (40 um pitch), run 036 dropped 2.70% on VDD, most of it along the M7
+straps and the 1.6 um M8 and M9 straps between bumps.
+
+=====  =========================  ===========  =====================
+Layer  Use                        Width (um)   Pitch per rail (um)
+=====  =========================  ===========  =====================
+M1/M2  Band rows, followpins      0.018        row pair
+M5     Band straps                0.12         10.8
+M6     Band straps                0.288        5.4
+M7     Die straps, over slices    0.544        10.8
+M8     Die straps                 1.6          8.0
+M9     Die straps, bump landing   1.6          8.0
+=====  =========================  ===========  =====================
 
 10. Scan and clock gating
 =========================

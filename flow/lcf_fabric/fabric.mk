@@ -3,7 +3,7 @@
 # Fabric top stages, from synthesis to GDS
 # ============================================================================
 
-.PHONY: fabric-synth fabric-floorplan fabric-place fabric-cts fabric-route fabric-final fabric-gds fabric-views \
+.PHONY: fabric-synth fabric-floorplan fabric-place fabric-cts fabric-shift-hold fabric-route fabric-final fabric-gds fabric-views \
         fabric-early fabric-picture fabric-floorplan-check slice-floorplan-check
 
 # ----------------------------------------------------------------------------
@@ -13,6 +13,7 @@ FABRIC       := lcf_fabric
 FABRIC_DIR   := build/$(FABRIC)
 FABRIC_FLOW  := flow/$(FABRIC)
 FABRIC_SDC   ?= constraints/$(FABRIC).func.sdc
+FABRIC_SHIFT_SDC ?= constraints/$(FABRIC).shift.sdc
 FABRIC_RTL   ?= $(addprefix rtl/,lcf_pkg.sv lcf_fabric.sv clock_root.sv clock_mux.sv \
                   reset_sequencer.sv reset_sync.sv request_xbar.sv response_xbar.sv \
                   round_robin.sv skid_buffer.sv axi_regs.sv event_counters.sv clock_gate.sv)
@@ -46,7 +47,7 @@ FABRIC_ENV = SCAN_EN_FREE=1 PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)
              SLOW_LIB_FILES='$(SLOW_LIB_FILES) $(SLICE_SLOW_LIB)' \
              FAST_LIB_FILES='$(FAST_LIB_FILES) $(SLICE_FAST_LIB)' CORNERS='$(FABRIC_CORNERS)' \
              DONT_USE_CELLS='$(DONT_USE_CELLS)' TAP_CELL='$(TAP_CELL)' \
-             SCAN_FLOP='$(SCAN_FLOP)' SCAN_OUT_BUFFER='$(PORT_DRIVER)' SCAN_NOT_LAST='*stage_1*' \
+             SCAN_FLOP='$(SCAN_FLOP)' SCAN_OUT_BUFFER='$(PORT_DRIVER)' PORT_BUFFER='$(PORT_DRIVER)' SCAN_NOT_LAST='*stage_1*' \
              DESIGN=$(FABRIC) SDC='$(FABRIC_SDC)' RESULTS=$(FABRIC_DIR) REPORTS=$(FABRIC_REPORTS)
 
 # ----------------------------------------------------------------------------
@@ -64,7 +65,10 @@ $(FABRIC_STAMPS)/place.sha: $(FABRIC_DIR)/2_floorplan.odb FORCE
 $(FABRIC_STAMPS)/cts.sha: $(FABRIC_DIR)/3_place.odb FORCE
 	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/cts.tcl,$(FABRIC_ENV) slow fast)
 
-$(FABRIC_STAMPS)/route.sha: $(FABRIC_DIR)/4_cts.odb FORCE
+$(FABRIC_STAMPS)/shift_hold.sha: $(FABRIC_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$< $(FABRIC_SHIFT_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/shift_hold.tcl,$(FABRIC_ENV) slow fast)
+
+$(FABRIC_STAMPS)/route.sha: $(FABRIC_DIR)/4_1_shift_hold.odb FORCE
 	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/route.tcl,$(FABRIC_ENV) slow fast)
 
 $(FABRIC_STAMPS)/final.sha: $(FABRIC_DIR)/5_route.odb FORCE
@@ -115,9 +119,16 @@ $(FABRIC_DIR)/4_cts.odb: $(FABRIC_STAMPS)/cts.sha
 	@$(FABRIC_ENV) CORNERS='slow fast' INPUT_DB=$(FABRIC_DIR)/3_place.odb \
 	  $(call run_pnr,$(FABRIC_FLOW)/cts.tcl,$(FABRIC_LOGS)/4_cts.log)
 
+# Shift mode clocks the cfg_clk registers through the bypass, so its hold
+# is repaired in a stage of its own, under the shift constraints.
+$(FABRIC_DIR)/4_1_shift_hold.odb: $(FABRIC_STAMPS)/shift_hold.sha
+	@echo "shift hold: $(FABRIC), log $(FABRIC_LOGS)/4_1_shift_hold.log"
+	@$(FABRIC_ENV) SDC='$(FABRIC_SHIFT_SDC)' CORNERS='slow fast' INPUT_DB=$(FABRIC_DIR)/4_cts.odb \
+	  $(call run_pnr,$(FABRIC_FLOW)/shift_hold.tcl,$(FABRIC_LOGS)/4_1_shift_hold.log)
+
 $(FABRIC_DIR)/5_route.odb: $(FABRIC_STAMPS)/route.sha
 	@echo "routing: $(FABRIC), log $(FABRIC_LOGS)/5_route.log"
-	@$(FABRIC_ENV) CORNERS='slow fast' INPUT_DB=$(FABRIC_DIR)/4_cts.odb \
+	@$(FABRIC_ENV) CORNERS='slow fast' INPUT_DB=$(FABRIC_DIR)/4_1_shift_hold.odb \
 	  $(call run_pnr,$(FABRIC_FLOW)/route.tcl,$(FABRIC_LOGS)/5_route.log)
 
 $(FABRIC_DIR)/6_final.odb: $(FABRIC_STAMPS)/final.sha
@@ -140,6 +151,7 @@ fabric-synth:     $(FABRIC_DIR)/1_synth.v
 fabric-floorplan: $(FABRIC_DIR)/2_floorplan.odb
 fabric-place:     $(FABRIC_DIR)/3_place.odb
 fabric-cts:       $(FABRIC_DIR)/4_cts.odb
+fabric-shift-hold: $(FABRIC_DIR)/4_1_shift_hold.odb
 fabric-route:     $(FABRIC_DIR)/5_route.odb
 fabric-final:     $(FABRIC_DIR)/6_final.odb
 fabric-gds:       $(FABRIC_DIR)/6_final.gds

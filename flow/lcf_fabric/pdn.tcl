@@ -15,8 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Die grid
 # ----------------------------------------------------------------------------
 # The band's cells get rails on M1 and M2 and straps on M5 and M6. M7 to M9
-# run over the whole die, slices included. Each rail's M9 straps and M8
-# straps lie on the bump pitch, so a bump lands on every crossing of its rail.
+# run over the whole die, slices included. M8 and M9 carry no signals, so
+# they are filled with straps, VDD and VSS alternating every 4 um. The bumps
+# of one rail lie 40 um apart and those of the other rail 20 um off, so an
+# 8 um pitch puts every bump on a crossing of its own rail's straps.
 set half_bump [expr {$bump_pitch_um / 2.0}]
 set m89_offset [expr {$half_bump / 2.0}]
 
@@ -30,11 +32,11 @@ add_pdn_stripe -grid fabric -layer M7 -width $m7_strap_width_um \
   -spacing [expr {$m7_strap_pitch_um / 2.0 - $m7_strap_width_um}] \
   -pitch $m7_strap_pitch_um -offset 1.0
 add_pdn_stripe -grid fabric -layer M8 -width $m89_strap_width_um \
-  -spacing [expr {$half_bump - $m89_strap_width_um}] \
-  -pitch $bump_pitch_um -offset $m89_offset
+  -spacing [expr {$m89_strap_pitch_um / 2.0 - $m89_strap_width_um}] \
+  -pitch $m89_strap_pitch_um -offset $m89_offset
 add_pdn_stripe -grid fabric -layer M9 -width $m89_strap_width_um \
-  -spacing [expr {$half_bump - $m89_strap_width_um}] \
-  -pitch $bump_pitch_um -offset $m89_offset
+  -spacing [expr {$m89_strap_pitch_um / 2.0 - $m89_strap_width_um}] \
+  -pitch $m89_strap_pitch_um -offset $m89_offset
 
 # Vias above M5 use pitches that keep the cuts at the rule spacing. The
 # generator's default arrays break V6 and V8 spacing.

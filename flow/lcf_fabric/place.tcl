@@ -48,6 +48,35 @@ set band_y1 [expr {[ord::dbu_to_microns [$slice_box yMin]] - $slice_halo_um}]
 set west_x1 $west_block_um
 set east_x0 [expr {$die_w - $east_block_um}]
 
+# ----------------------------------------------------------------------------
+# Row ends
+# ----------------------------------------------------------------------------
+# The row ends beside the slices are kept free of placed logic. Cells there
+# reach the band only round the slices' corners, where the horizontal
+# tracks overflowed once the band held the port buffers. The blockages are
+# soft, so the clock trunk's buffers from the southwest pin and the taps
+# stay legal there.
+set die_h [ord::dbu_to_microns [$die yMax]]
+foreach s {0 3 4 7} {
+  set box [[$block findInst u_slice_$s] getBBox]
+  if {$s in {0 4}} {
+    set x0 $core_margin_um
+    set x1 [ord::dbu_to_microns [$box xMin]]
+  } else {
+    set x0 [ord::dbu_to_microns [$box xMax]]
+    set x1 [expr {$die_w - $core_margin_um}]
+  }
+  if {$s < 4} {
+    set y0 [expr {[ord::dbu_to_microns [$box yMin]] - $slice_halo_um}]
+    set y1 [expr {$die_h - $core_margin_um}]
+  } else {
+    set y0 $core_margin_um
+    set y1 [expr {[ord::dbu_to_microns [$box yMax]] + $slice_halo_um}]
+  }
+  set blockage [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]]
+  $blockage setSoft
+}
+
 # The event counters join the AXI registers, so that the read mux stays
 # short and only the slices' event pulses cross the band.
 band_region west [list $core_margin_um $band_y0 $west_x1 $band_y1] \
@@ -77,29 +106,16 @@ for {set s 0} {$s < 8} {incr s} {
 }
 
 # ----------------------------------------------------------------------------
-# Engine nets
-# ----------------------------------------------------------------------------
-# Engine nets run 2 um from the die edge into the slices, where no row lies.
-# Placement and repair keep off them, because a buffer there sits in a
-# channel and drags the net along the 2 um strip at the die edge, which
-# overflowed global routing.
-set engine_nets {}
-foreach s {0 1 2 3 4 5 6 7} {
-  foreach iterm [[$block findInst u_slice_$s] getITerms] {
-    if {[string match eng_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend engine_nets [[$iterm getNet] getName]
-    }
-  }
-}
-set_dont_touch [get_nets $engine_nets]
-puts "engine nets kept from repair: [llength $engine_nets]"
-
-# ----------------------------------------------------------------------------
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 # A quick placement gives the flops their places, by which the chains are
 # cut and ordered, before timing-driven placement resizes any of them:
 # eight chains, one for each stretch of the band from west to east.
+# One free site each side of every cell leaves room for pin access. Without
+# it the router stalled at 120 to 150 shorts and spacing errors on M2 and
+# M4 in the west block, where the counters' registers press against the
+# edge of their region.
+set_placement_padding -global -left 1 -right 1
 global_placement -density $PLACE_DENSITY -skip_routability
 scan::stitch $::env(SCAN_FLOP) $SCAN_CHAINS $SCAN_CHAINS $::env(SCAN_OUT_BUFFER) $::env(SCAN_NOT_LAST)
 
@@ -116,6 +132,39 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port meets a buffer of its own. The engine ports' buffers
+# land in the rows between the die edge and their slice.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# Each engine port is then two short nets, from the pin to its buffer and
+# from the buffer to the slice. Repair keeps off them, since a buffer added
+# there can only land in a channel and drag the net along the edge rows.
+set engine_nets {}
+foreach s {0 1 2 3 4 5 6 7} {
+  foreach iterm [[$block findInst u_slice_$s] getITerms] {
+    if {![string match eng_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    lappend engine_nets [$net getName]
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq [$iterm getInst]} {
+        continue
+      }
+      foreach pin [[$other getInst] getITerms] {
+        if {[$pin getSigType] ni {POWER GROUND} && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
+          lappend engine_nets [[$pin getNet] getName]
+        }
+      }
+    }
+  }
+}
+set_dont_touch [get_nets $engine_nets]
+puts "engine nets kept from repair: [llength $engine_nets]"
 
 estimate_parasitics -placement
 puts "placed, before repair"

@@ -10,7 +10,10 @@
 # snapped to the M5 and M7 track grid (0.192 um).
 set slice_channel_um    11.52
 set slice_end_min_um    11.0
-set slice_edge_gap_um   2.0
+
+# The engine edge of each slice lies 4.2 um inside the die edge: the core
+# margin, four rows for the engine port buffers and the slice's halo.
+set slice_edge_gap_um   4.2
 set slice_halo_um       2.0
 set core_margin_um      1.08
 set row_pair_um         0.54
@@ -40,6 +43,7 @@ set bump_pitch_um       40.0
 set m7_strap_pitch_um   10.8
 set m7_strap_width_um   0.544
 set m89_strap_width_um  1.6
+set m89_strap_pitch_um  8.0
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -62,7 +66,10 @@ set trunk_inset_um        4.0
 # ----------------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------------
-set PLACE_DENSITY       0.45
+# Timing-driven placement grows the cells by about half after spreading,
+# and at 0.45 the west block ended at 0.65 to 0.75 locally and would not
+# route once it held the port and shift hold buffers.
+set PLACE_DENSITY       0.30
 set TAP_DISTANCE_UM     25
 set SCAN_CHAINS         8
 set SCAN_STITCH_STAGE   place
