@@ -54,15 +54,21 @@ eight slices and at every SRAM clock pin. Skew is taken over the
 the clock gates belong to the tree and are no sinks. Where the SDC holds a
 ``set_max_transition -clock_path`` limit, the slew at every pin of the
 clock network is read as well, and the smallest limit given applies to all
-of them. The limits are given below.
+of them. The check also compares the mean arrival at the top's ``core_clk``
+registers with the mean at each slice copy's registers, since the slice's
+engine budgets hold only while the top's mean lies between 100 ps ahead of
+the slice's and 10 ps behind it (the constraints document, section 3). The
+limits are given below.
 
-===============================  ======
-Limit                            ps
-===============================  ======
-Insertion delay, ``core_clk``    595
-Insertion delay, ``cfg_clk``     714
-Skew, both clocks as one group   100
-===============================  ======
+=================================  ======
+Limit                              ps
+=================================  ======
+Insertion delay, ``core_clk``      595
+Insertion delay, ``cfg_clk``       714
+Skew, both clocks as one group     100
+Top's mean ahead of a slice's      100
+Top's mean behind a slice's        10
+=================================  ======
 
 On the routed top (``build/lcf_fabric/6_final``, parasitics estimated
 from its database, as it has no extraction yet) with the slice of run 029

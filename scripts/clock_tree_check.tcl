@@ -126,6 +126,47 @@ note [format "  earliest %8.1f  %s" [lindex $earliest 4] [lindex $earliest 0]]
 note [format "  latest   %8.1f  %s" [lindex $latest 4] [lindex $latest 0]]
 
 # ----------------------------------------------------------------------------
+# Top registers against each slice
+# ----------------------------------------------------------------------------
+# Engine data changes at the mean of the top's core_clk registers. The
+# slice's engine budgets allow that mean to lie up to TOP_LEAD_LIMIT ahead
+# of the mean of the slice's own registers and up to TOP_LAG_LIMIT behind.
+set lead_limit $::env(TOP_LEAD_LIMIT)
+set lag_limit $::env(TOP_LAG_LIMIT)
+
+proc core_register_times {sinks level} {
+  return [lmap sink $sinks {
+    lassign $sink name sink_level kind clock time
+    if {$sink_level ne $level || $kind ne "register" || $clock ne "core_clk"} continue
+    set time
+  }]
+}
+
+proc mean_of {times} {
+  return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+
+set top_times [core_register_times $sinks top]
+if {![llength $top_times]} {
+  error "no core_clk registers found in the top"
+}
+set top_mean [mean_of $top_times]
+foreach copy $slice_copies {
+  set times [core_register_times $sinks $copy]
+  if {![llength $times]} {
+    error "no core_clk registers found in $copy"
+  }
+  set offset [expr {$top_mean - [mean_of $times]}]
+  set verdict PASS
+  if {$offset < -$lead_limit || $offset > $lag_limit} {
+    set verdict FAIL
+    incr misses
+  }
+  note [format "clock tree: top mean %.1f ps, %s mean %.1f ps, top %+.1f ps, limits -%.0f to +%.0f  %s" \
+    $top_mean $copy [mean_of $times] $offset $lead_limit $lag_limit $verdict]
+}
+
+# ----------------------------------------------------------------------------
 # Clock-path slew
 # ----------------------------------------------------------------------------
 # The limit is read from the SDC text, since the timer keeps no separate

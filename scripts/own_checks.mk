@@ -43,6 +43,8 @@ OWN_SHIFT_SDC ?= constraints/lcf_fabric.shift.sdc
 CORE_LATENCY_LIMIT := 595
 CFG_LATENCY_LIMIT  := 714
 SKEW_LIMIT         := 100
+TOP_LEAD_LIMIT     := 100
+TOP_LAG_LIMIT      := 10
 SLVT_LIMIT         := 28
 IR_SLICE_LIMIT     := 1.0
 IR_TOP_LIMIT       := 2.0
@@ -92,6 +94,7 @@ own-clock-tree: $(OWN_SPEFS)
 	$(foreach corner,SS FF, \
 	  $(call flat_env,$(corner),$(OWN_FUNC_SDC),$(OWN_OUT)/clock_tree/$(corner).rpt) CORE_LATENCY_LIMIT=$(CORE_LATENCY_LIMIT) \
 	    CFG_LATENCY_LIMIT=$(CFG_LATENCY_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+	    TOP_LEAD_LIMIT=$(TOP_LEAD_LIMIT) TOP_LAG_LIMIT=$(TOP_LAG_LIMIT) \
 	    $(call run_own_pnr,scripts/clock_tree_check.tcl,$(OWN_OUT)/clock_tree/$(corner).log) || status=1; \
 	  cat $(OWN_OUT)/clock_tree/$(corner).rpt 2>/dev/null || echo "clock tree: $(corner) did not run, log $(OWN_OUT)/clock_tree/$(corner).log";) \
 	exit $$status
@@ -216,6 +219,8 @@ test-own-checks: $(OWN_SPEFS) $(OWN_DIR)/ir/lcf_slice.rpt $(XPROP_CELLS)
 	@mkdir -p $(OWN_CASE_DIR)
 	@$(BREAK) late_clock $(OWN_FUNC_SDC) $(OWN_CASE_DIR)/late_clock.sdc
 	@$(call expect_failure,late_clock,own-clock-tree OWN_FUNC_SDC=$(OWN_CASE_DIR)/late_clock.sdc,core_clk  register .* FAIL)
+	@$(BREAK) late_slices $(OWN_FUNC_SDC) $(OWN_CASE_DIR)/late_slices.sdc
+	@$(call expect_failure,late_slices,own-clock-tree OWN_FUNC_SDC=$(OWN_CASE_DIR)/late_slices.sdc,clock tree: top mean .* FAIL)
 	@$(BREAK) clock_slew_limit $(OWN_FUNC_SDC) $(OWN_CASE_DIR)/clock_slew_limit.sdc
 	@$(call expect_failure,clock_slew_limit,own-clock-tree OWN_FUNC_SDC=$(OWN_CASE_DIR)/clock_slew_limit.sdc,clock slew: .* FAIL)
 	@$(BREAK) short_period $(OWN_FUNC_SDC) $(OWN_CASE_DIR)/short_period.sdc

@@ -18,6 +18,14 @@ def late_clock(text):
     return text + "\nset_clock_latency -source 200 [get_clocks core_clk]\n"
 
 
+def late_slices(text):
+    # Each H-tree leaf buffer set to 150 ps, about 130 ps over its own
+    # delay, puts the top's registers far ahead of the slices' registers.
+    lines = [f"set_assigned_delay -cell -from [get_pins clock_h2_{column}/A] "
+             f"-to [get_pins clock_h2_{column}/Y] 150" for column in range(4)]
+    return text + "\n" + "\n".join(lines) + "\n"
+
+
 def clock_slew_limit(text):
     return text + "\nset_max_transition -clock_path 10 [get_clocks core_clk]\n"
 
@@ -56,7 +64,7 @@ def ir_tripled(text):
 
 
 CASES = {function.__name__: function for function in
-         (late_clock, clock_slew_limit, short_period, slvt_logic, scan_enable_low, ir_tripled)}
+         (late_clock, late_slices, clock_slew_limit, short_period, slvt_logic, scan_enable_low, ir_tripled)}
 
 if __name__ == "__main__":
     if len(sys.argv) != 4 or sys.argv[1] not in CASES:
