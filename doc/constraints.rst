@@ -55,16 +55,34 @@ their wires (``set_max_delay -ignore_clock_latency``) and no hold check.
 
 The slice budgets follow from the top's plan. An engine port runs from the
 fabric's pin to the slice pin through the top's port buffer and a few microns
-of wire, since the slices' engine edges lie 5.4 um inside the die edge. The
-slice takes the top's 445 ps plus 30 ps for that buffer and wire.
+of wire, since the slices' engine edges lie 4.2 um inside the die edge. The
+slice takes the top's 445 ps plus 30 ps for that buffer and wire, of which
+run 044 used 18.9 ps.
 
-The hold budget of the engine inputs is the other way round. The engine's
-data changes at the mean arrival of the top's registers, and the skew
-window across the hierarchy lets those land up to 100 ps ahead of the
-slice's own registers, while the top adds only its port buffer. The slice
-therefore takes a minimum input delay of -100 ps on ``eng_req_*`` and
-``eng_rsp_credit`` and repairs their hold itself. Run 035 had 0 ps there,
-and the fabric missed hold at 1,596 engine inputs by up to 34.5 ps at FF.
+The engine's data changes at the mean arrival of the top's registers, not
+the slice's, so the engine budgets also depend on where the top's mean
+lies against the slice's. The top's tree delays its register taps by whole
+20 ps buffers up to the slices' insertion at SS and never delays the slice
+pins, so the top's mean lands at most half a step (10 ps) after the
+slice's, and at faster corners earlier (about 40 ps at FF in run 036). The
+budgets therefore allow the top's mean from 100 ps ahead of the slice's,
+the whole skew window, to 10 ps behind it:
+
+* Input hold: a minimum input delay of -100 ps on ``eng_req_*`` and
+  ``eng_rsp_credit``, so the slice repairs their hold itself. Run 035 had
+  0 ps there, and the fabric missed hold at 1,596 engine inputs by up to
+  34.5 ps at FF.
+* Input setup and output hold: the 10 ps lag is covered by the 11 ps left
+  of the 30 ps for the port buffer and wire, and by the port buffer's own
+  delay on the outputs, whose minimum delay stays 0.
+* Output setup: a top mean ahead of the slice's only adds to the slice's
+  output time.
+
+The own clock check (``make own-clock-tree``) holds every slice copy to
+this window at SS and FF. A symmetric window of 50 ps each way was built
+and discarded: it moved the slice's worst setup in the flow from +39.7 to
++70.0 ps but added 249 um2 of cell area to each slice (5,420.8 against
+5,171.8 um2), which the utilization of 57.1% could not spare.
 
 The ``miss_``, ``fill_``, ``stat_`` and ``ctl_`` ports, and the reset, are
 registered on both sides. A path from a top register to a slice register has
@@ -93,7 +111,8 @@ The scan data ports carry no data in func mode. They keep the slice's
 400 ps budget there, and 100 ps at the top, where the wire from the far
 slices to the west edge takes the rest of the cycle. Shift mode times them
 against 10 ns with a 2 ns budget.
-Every minimum delay is 0, which leaves the whole hold margin to the slice.
+Every other minimum delay is 0, which leaves the whole hold margin to the
+slice.
 
 4. Drivers and loads
 ====================

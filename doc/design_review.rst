@@ -3,7 +3,8 @@ Holme-LCF design review
 =======================
 
 The plan was reviewed before design work from the requirements and the plan
-alone, and again after a change of the distributor. Each finding is listed
+alone, again after a change of the distributor, and a third time after the
+changes that followed the first full sign-off pass. Each finding is listed
 with the case that fails, its severity, the fix or the reason for none, and
 the run that covers it. Slice bench runs are named ``slice test=NAME`` and
 fabric bench runs ``fabric test=NAME``, as in the benches' run lists. Run
@@ -92,4 +93,41 @@ D1   The distributor change itself: a lane detaching a   High      An append to 
      list in the cycle an append lands on it would lose             that cycle, and a lane reads a node only when it    ``make model``
      the new node, and a lane that read a node without              holds a credit
      a credit would have to hold it
+===  ==================================================  ========  ==================================================  =========================================
+
+
+3. Third review
+===============
+
+The changes after the fabric's run 036 were reviewed from the requirements,
+the plan and the changes alone: the register ahead of the divide flop, the
+slice's engine-input hold budget, and the fabric's port buffers, engine
+edge, strap grid and shift-hold stage. The findings are listed in the table
+below. Each rested on a timing run or a worked case of the built layouts.
+
+===  ==================================================  ========  ==================================================  =========================================
+No.  Failing case                                        Severity  Fix                                                 Covered by
+===  ==================================================  ========  ==================================================  =========================================
+T1   The -100 ps engine-input hold budget allows the     Medium    The top's tree can lag the slices by at most half   ``make own-clock-tree`` (case
+     top's register mean to lead the slices' by the                a 20 ps delay step, so the budgets allow a lead of  ``late_slices``), run 045
+     whole skew window, but nothing bounds a lag. With             100 ps and a lag of 10 ps. The own clock check now
+     the top's mean 50 ps late, engine-input setup                 holds each slice copy to that window. A symmetric
+     fails by 32.5 ps at SS and engine-output hold by              50 ps window cost 249 um2 a slice and was not
+     28.0 ps at FF                                                 taken
+T2   The fabric's cfg_clk now follows two samples of     Low       The interface now asks the AXI4-Lite master to      ``fabric test=axi`` (toggling cfg_phase
+     cfg_phase, a master clocked by one flop only one.             derive its clock by the same two flops, which       only). No run holds cfg_phase
+     If cfg_phase holds one value for two cycles, the              match for any sequence on cfg_phase
+     rising edges fall one core cycle apart and a write
+     response can be taken twice
+T3   The slice's utilization is 57.1% after routing      Low       None. The outline is fixed at freeze from the       ``make slice-floorplan-check``, run 043
+     against the 53% target, and the floorplan check               placed utilization. The README gives both figures
+     reads it only at placement (54.2%)
+T4   Nothing in the flow times shift mode after the      Low       None in the flow. Shift mode is timed after         ``make own-flat-timing``, run 045
+     shift-hold stage, which repaired to 10.0 ps on                routing by the own flat timing check and by
+     placement parasitics and measured +8.3 ps at SS               sign-off
+     once routed
+T5   Five statements of the documents contradicted the   Low       Corrected                                           This review
+     changes (the engine edge, the minimum delays, the
+     edge-gap sum, a section reference, a setup time
+     given as a slack)
 ===  ==================================================  ========  ==================================================  =========================================

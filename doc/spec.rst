@@ -304,7 +304,7 @@ are derated by 10% and every figure that rests on them is an estimate.
 (2.222 ns) from the chip-wide ``cfg_phase`` input. A port register on the
 core tree samples ``cfg_phase`` on every ``core_clk`` edge, and the divide
 flop loads the inverse of that register. The divide flop takes its clock
-from an early tap of the trunk (section 6), so it cannot be a port register
+from an early tap of the trunk (section 8), so it cannot be a port register
 itself. ``cfg_phase`` toggles every core cycle, so the divide flop holds
 after each edge the value that ``cfg_phase`` had before it, as a flop loading
 the port directly would. The chip derives the AXI4-Lite master's clock from
@@ -446,7 +446,7 @@ Die width                2 x 281.34                          562.68      562.68
 Channel between slices   set                                 11.52       11.50
 Row-end gap              (562.68 - 505.44 - 34.56) / 2       11.34       11.33,
                                                                          11.42
-Slice to die edge        1.08 margin, 4 rows, 2.00 halo      4.20        4.22,
+Slice to die edge        1.08 + 4 x 0.27 + 2.00, rounded up  4.20        4.22,
                                                                          4.24
 Band height              281.34 - 2 x (97.20 + 4.20)         78.54       78.48
 =======================  ==================================  ==========  ======
