@@ -70,22 +70,22 @@ Top's mean ahead of a slice's      100
 Top's mean behind a slice's        10
 =================================  ======
 
-On the routed top (``build/lcf_fabric/6_final``, parasitics estimated
-from its database, as it has no extraction yet) with the slice of run 029
-and that run's extracted parasitics, every sink meets its limit. Neither
-SDC sets a clock-path slew limit, so the slew was not checked. The results
-are given below.
+On the routed top of run 044 and the slice of run 043, with the
+parasitics that their sign-off runs (045 and 043) extracted, every sink
+meets its limit. Neither SDC sets a clock-path slew limit, so the slew was
+not checked here. The results are given below (ps).
 
-======  ===================  ==================  ==================  ==================
-Corner  Top ``core_clk``     Top ``cfg_clk``     Slice registers     Skew, 67,275 regs
-======  ===================  ==================  ==================  ==================
-SS      501.5 to 538.8       474.0 to 552.5      512.7 to 540.4      78.5
-FF      313.5 to 374.0       287.0 to 331.1      357.6 to 382.0      95.0
-======  ===================  ==================  ==================  ==================
+======  ===================  ==================  ==================  ==========  =================
+Corner  Top ``core_clk``     Top ``cfg_clk``     Slice registers     Skew        Top's mean
+======  ===================  ==================  ==================  ==========  =================
+SS      456.6 to 499.6       469.4 to 504.0      466.5 to 498.2      47.3        +0.9 to -12.0
+FF      288.8 to 341.5       280.2 to 304.7      322.0 to 347.0      66.9        -11.3 to -22.9
+======  ===================  ==================  ==================  ==========  =================
 
-The SRAM clock pins lie within the slice registers' range at both corners
-(515.1 to 537.0 ps at SS). Note that skew at FF is 5 ps inside its limit,
-with slices 3 and 7, the far end of each row, the latest.
+The last column gives the top's register mean against each slice copy's,
+negative where the top is ahead. The SRAM clock pins lie within the slice
+registers' range at both corners (469.3 to 492.0 ps at SS). Slices 3 and
+7, at the far end of each row, are the latest, 12 ps after the others.
 
 3. Flat timing
 ==============
@@ -101,18 +101,15 @@ section 2 are given below.
 =====  ======  ===========  ==========
 Mode   Corner  Setup (ps)   Hold (ps)
 =====  ======  ===========  ==========
-func   SS      +66.1        -7.7
-func   FF      not judged   -27.0
-shift  SS      +7101.0      -37.9
-shift  FF      not judged   -25.9
+func   SS      +16.6        +25.0
+func   FF      not judged   +7.2
+shift  SS      +7208.2      +16.0
+shift  FF      not judged   +7.2
 =====  ======  ===========  ==========
 
-The check fails on hold. The worst func paths run from the engine inputs
-(``eng_req_data``) through two hold buffers into the ingress registers of
-slices 3 and 7, whose clock arrives about 63 ps after the mean arrival
-that sets the port budgets. The worst shift path runs from ``axi_wdata``
-into ``u_axi_regs``. The top's figures rest on estimated parasitics and
-will change with its extraction.
+Every figure passes. Run 036's top had failed here on hold at the engine
+inputs (-27.0 ps at FF) and on the shift paths into the AXI4-Lite
+registers (-37.9 ps at SS), which runs 043 and 044 repaired.
 
 4. SLVT share
 =============
@@ -122,15 +119,14 @@ from the suffix of the cell name, and counts the flat fabric as the top's
 cells plus eight times the slice's. Fill, tap and decap cells and the SRAMs
 are left out. A cell of no known flavour fails the check. SLVT may be at
 most 28% of the cells at each level and over the whole fabric. The shares
-of the final netlists of run 029 (slice) and of the routed top are given
-below.
+of the final netlists of runs 043 (slice) and 044 (top) are given below.
 
 ================  =======  ======  =======
 Level             Cells    SLVT    Share
 ================  =======  ======  =======
-``lcf_slice``     29,341   371     1.3%
-``lcf_fabric``    30,668   3,257   10.6%
-Flat fabric       265,396  6,225   2.3%
+``lcf_slice``     30,315   164     0.5%
+``lcf_fabric``    36,918   3,871   10.5%
+Flat fabric       279,438  5,183   1.9%
 ================  =======  ======  =======
 
 5. Summed IR drop
@@ -149,14 +145,13 @@ given below.
 ======  ===========  ===========  =========
 Rail    Slice (%)    Top (%)      Sum (%)
 ======  ===========  ===========  =========
-VDD     1.353        3.920        5.273
-VSS     1.384        3.600        4.984
+VDD     0.593        1.314        1.907
+VSS     0.638        1.255        1.893
 ======  ===========  ===========  =========
 
-The slice's figures are those of run 029's sign-off, at 38.0 mW. The top
-has no sign-off run yet, so its figures come from the stand-in on the
-routed top and are estimates. The check fails on all three limits on both
-rails.
+The slice's figures are those of run 043's sign-off (38.0 mW), and the
+top's those of run 045's (308.7 mW with the slices). Both rest on the
+SRAMs' assumed 1.5 mW and are estimates. Every limit is met on both rails.
 
 6. Scan shift
 =============
@@ -183,10 +178,9 @@ Every bit that comes out within that time must equal the bit driven one
 chain length earlier, inverted where the chain has an odd number of
 inversions (``SDFHx1`` drives QN only). Any mismatch or unknown fails.
 
-On the final netlists of run 029 (slice) and of the routed top, all 136
-chains pass. The top chains hold 605 or 606 flops and invert on the even
-chains. The slice chains hold 487 or 488 flops, and 49,956 bits were
-checked in 862 cycles.
+On the final netlists of runs 043 (slice) and 044 (top), all 136 chains
+pass. The top chains hold 605 or 606 flops and the slice chains 487 or
+488, and 49,955 bits were checked in 862 cycles.
 
 7. Broken inputs
 ================
@@ -200,6 +194,7 @@ below, and every one failed as it must.
 Case                 Check                Broken input
 ===================  ===================  ========================================
 late_clock           clock tree           200 ps of source latency on core_clk
+late_slices          clock tree           H-tree leaf buffers set to 150 ps
 clock_slew_limit     clock tree           10 ps clock-path slew limit in the SDC
 short_period         flat timing          core_clk period of 400 ps
 missing_spef         flat timing          slice parasitics file missing

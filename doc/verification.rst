@@ -239,8 +239,10 @@ added, are listed below.
 5. The fairness check holds slice 5 alone, with beats on ports 0 and 1.
    The other slices' muxes and ports 2 and 3 are not checked for order.
 
-6. The gate-level runs (``gatesim``) were not repeated with the added
-   checks. The counter sweeps rely on cfg_clk rising after the divide flop
-   has loaded, one step behind core_clk, as it does in the RTL. A netlist
-   that orders the two clocks differently in a zero-delay run could move
-   the lags of item 3 by one core cycle.
+6. The counter sweeps rely on cfg_clk rising after the divide flop has
+   loaded, one step behind core_clk, as it does in the RTL. A netlist that
+   orders the two clocks differently in a zero-delay run could move the
+   lags of item 3 by one core cycle. The gate-level runs (``gatesim``) of
+   run 045 passed all eight fabric runs on the synthesized and the final
+   netlists from four start states, so the netlists of that run keep the
+   order.
