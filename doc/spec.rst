@@ -513,11 +513,12 @@ delayed so that the cfg_clk registers land inside the core_clk registers'
 skew window. Core_clk and cfg_clk sinks are balanced and checked as one skew
 group, because paths between them are timed at 1.111 ns.
 
-The budgets are not yet met. Run 025 measured 373.2 ps from the pin to the
-slice pins at SS, over the trunk's share, and 599.8 ps to the top's
-registers, 5 ps over the insertion limit. Inside a slice the sinks arrive
-at 242.7 to 251.8 ps at SS (run 026). In run 027 the cfg_clk registers
-arrived at a mean of 561.7 ps against the core_clk registers' 598.2 ps.
+On the layouts of run 045 the registers of both levels arrive at 456.6 to
+504.0 ps at SS, inside the 595 ps limit, with 47.3 ps of skew at SS and
+66.9 ps at FF. The slice pins see the trunk and H-tree at 265 to 277 ps at
+SS in the flow's estimate (run 044), over the trunk's 250 ps share, which
+the slices' own 189 ps of mean insertion (run 043) leaves room for. The cfg_clk registers arrive at 469.4
+to 504.0 ps, inside the core_clk registers' window.
 
 Every port delay counts from registers outside the fabric clocked at the
 fabric's mean register insertion delay. The chip must clock those registers

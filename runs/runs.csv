@@ -42,3 +42,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
 044-fabric-ports-grid,2026-12-24,final,17.5,0.0,9.9,0,0,36918,4942.6
 045-fabric-whole-signoff,2026-12-24,signoff,16.1,0.0,5.6,0,0,36918,4942.6
 046-fabric-clean-pending,2026-12-24,signoff,16.1,0.0,5.6,0,0,36918,4942.6
+047-fabric-signoff-pass,2026-12-24,signoff,16.1,0.0,5.6,0,0,36918,4942.6
