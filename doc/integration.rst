@@ -1,0 +1,279 @@
+=================
+Chip integration
+=================
+
+The fabric ``lcf_fabric`` is a hard block of 562.68 x 281.34 um on ASAP7,
+signed off at 900 MHz (run 047, with the slice of run 043). A chip carries
+four of them. This document states what the chip must provide at the
+block's boundary and what it must check there. Port functions and protocols
+are those of the Holme-LCF interface specification, and reset sequencing is
+that of the Holme-LCF specification, section 6. Figures that rest on the
+SRAMs' typical-only views, which are used at every corner with a 10%
+cell-delay derate, are estimates.
+
+1. Pins
+=======
+
+Signal pins lie on the die edges, supply pins on M9 over the whole die.
+The edges are listed in the table below, with the positions of the final
+DEF of run 044, which run 047 signed off (origin at the southwest corner).
+
+======  ===============================================  =====  =========  ==========================
+Edge    Pins                                             Count  Layer      Span (um)
+======  ===============================================  =====  =========  ==========================
+North   Engines 0 to 15, 133 pins each                   2,128  M5         x = 26.17 to 538.14
+South   Engines 16 to 31, 133 pins each                  2,128  M5         x = 26.17 to 538.14
+East    Coprocessor ports 0 to 3, 180 pins each          720    M4, M6     y = 115.15 to 167.29
+West    AXI4-Lite 106, scan 274, resets 2,               383    M4, M6     y = 101.44 to 179.92
+        ``cfg_phase`` 1
+West    ``core_clk``                                     1      M6         y = 5.20
+Top     ``VDD``, ``VSS`` straps                          2      M9         whole die height
+======  ===============================================  =====  =========  ==========================
+
+Engine e belongs to slice e/4, port e%4. Slices 0 to 3 form the north row
+and 4 to 7 the south row, west to east in both, and within a slice the
+ports run from port 0 in the west to port 3 in the east. Every engine pin
+lies at exactly the x of its slice pin, 0.5 um long, with its centre 0.25 um
+inside the die edge. The slice columns are listed in the table below.
+
+======  ==============  ==============  ===================
+Column  North engines   South engines   Engine pins, x (um)
+======  ==============  ==============  ===================
+0       0 to 3          16 to 19        26.17 to 124.57
+1       4 to 7          20 to 23        164.03 to 262.43
+2       8 to 11         24 to 27        301.88 to 400.28
+3       12 to 15        28 to 31        439.74 to 538.14
+======  ==============  ==============  ===================
+
+The east and west pins are spread by the pin placer over the band between
+the slice rows (y = 101.40 to 179.94 um). Their order along the edge is not
+grouped by interface, so the chip takes each pin's position from the
+fabric's GDS. No top wire crosses a slice between a pin and its logic.
+
+2. Clock
+========
+
+``core_clk`` enters on the west edge at y = 5.20 um, beside the southwest
+corner, on an M6 pin one track (0.032 um) wide. The fabric builds its own
+tree from that pin to the eight slices and the top's registers. On the
+layouts that run 047 signed off, the registers of both levels arrive 456.6
+to 504.0 ps after the pin at SS (limit 595 ps), with 47.3 ps of skew at SS
+and 66.9 ps at FF (``make own-checks``, run 045).
+
+Every port delay of the constraints counts from the fabric's mean clock
+arrival at its registers, measured from the ``core_clk`` pin. The chip must
+clock the port registers of the engines, the coprocessors and the AXI4-Lite
+master at that latency after the fabric's pin, within 50 ps. The latencies
+that sign-off measured in run 047 are listed in the table below (ps).
+
+==============  =====  ======  ======  ======  ==========
+Clock           Mode   SS      TT      FF      Tolerance
+==============  =====  ======  ======  ======  ==========
+``core_clk``    func   442.6   348.1   296.2   +/- 50
+``cfg_clk``     func   460.8   343.7   278.3   +/- 50
+``core_clk``    shift  443.6   348.7   296.5   +/- 50
+==============  =====  ======  ======  ======  ==========
+
+The engines and coprocessors use the ``core_clk`` row, and the AXI4-Lite
+master the ``cfg_clk`` row. A register clocked off the mean takes the
+difference out of its own port budget (section 5).
+
+3. Configuration clock
+======================
+
+``cfg_clk`` runs at 2.222 ns and is made inside the fabric from the
+chip-wide ``cfg_phase`` input. ``cfg_phase`` must toggle on every
+``core_clk`` cycle from power-on and through both resets. The fabric
+samples it in a port register on every ``core_clk`` edge, and its divide
+flop loads the inverse of that register.
+
+The AXI4-Lite master must derive its clock from the same ``cfg_phase`` by
+the same two flops, a register on ``core_clk`` that samples it and a flop
+that loads the register's inverse. Its rising edges then fall on the same
+``core_clk`` edges as the fabric's for any sequence on ``cfg_phase``. A
+single flop loading ``cfg_phase`` gives the same clock only while
+``cfg_phase`` toggles every cycle. The fabric never resets its two flops,
+and the master must not reset its own, because a reset could part its
+edges from the fabric's. ``cfg_phase`` has the engine budget of 445 ps
+(section 5).
+
+4. Resets
+=========
+
+Both resets are active low and asynchronous at the pins. Each enters a
+two-flop synchronizer on its own clock, and the fabric's ports close before
+its logic enters reset and open after it leaves. The requirements are
+listed in the table below.
+
+==============  ============  ========================  ===================================
+Reset           Clock         Minimum low               Must also reset
+==============  ============  ========================  ===================================
+``core_rst_n``  ``core_clk``  8 core cycles (8.9 ns)    The engines' lookup interfaces and
+                                                        the coprocessors
+``cfg_rst_n``   ``cfg_clk``   8 cfg cycles (17.8 ns)    The AXI4-Lite master
+==============  ============  ========================  ===================================
+
+The minimum holds while the reset's own clock runs, so ``core_clk`` must
+run and ``cfg_phase`` must toggle from power-on, before either reset is
+released. Each reset may be applied alone or with the other. A cfg reset
+alone drops any AXI4-Lite transaction the slave had taken, without a
+response, so the master must be reset with it.
+
+On a core reset every engine must drop the results it holds, return its
+credit count to 8, cancel its waiting lookups, and send no credit pulse and
+no request until ``eng_req_ready`` rises again. Every engine and coprocessor
+must complete its own reset within the 8 core cycles. The constraints bound
+each reset's wire inside the fabric to one ``core_clk`` period and give it
+no hold check.
+
+5. Port budgets
+===============
+
+A port budget is the outside part of the cycle, counted from the clock
+edge at the fabric's mean register arrival (section 2). For an input it
+holds the outside register's clock-to-output and the wire to the pin. For
+an output it holds the wire from the pin and the outside register's setup.
+The minimum delay of 0 means that data at an input may not change before
+that edge, and that an outside register capturing an output may ask for no
+hold time after it. The budgets of the specification, as the constraints apply them,
+are listed in the table below (ps).
+
+========================  ==========  ==========  ======  ======  ===
+Interface                 Clock       Period      Input   Output  Min
+========================  ==========  ==========  ======  ======  ===
+Engine (``eng_*``)        core_clk    1,111       445     445     0
+``cfg_phase``             core_clk    1,111       445             0
+Coprocessor (``cop_*``)   core_clk    1,111       555     555     0
+AXI4-Lite (``axi_*``)     cfg_clk     2,222       1,000   1,000   0
+Scan data, func mode      core_clk    1,111       100     100     0
+Every port, shift mode    core_clk    10,000      2,000   2,000   0
+========================  ==========  ==========  ======  ======  ===
+
+The fabric's part of a path is the rest of the period, less 33 ps of setup
+uncertainty, under derates of 5% on cells and nets. Every input is driven
+by ``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF. At these
+budgets run 047 left +16.1 ps of setup at SS at the worst input
+(``eng_req_valid[5]``), +235.9 ps at the worst output (``cop_req_line[76]``)
+and +5.6 ps of hold at FF (``scan_in[22]``). An outside register clocked
+50 ps late leaves 395 ps for an engine input, so the chip must time every
+interface path with its own clock latencies.
+
+6. Power
+========
+
+``VDD`` and ``VSS`` are the die's M9 straps, 1.6 um wide, the two rails
+alternating every 4 um (8.0 um pitch per rail), over M8 straps of the same
+width and pitch. M7 straps (0.544 um, 10.8 um pitch per rail) join the
+slices' M6 supply straps. Each rail's bumps are 40 um apart, and the other
+rail's are 20 um off in both directions, so every bump lands on a crossing
+of its own rail's M8 and M9 straps. Sign-off (run 047) fed each rail at 98
+such points, each a 1.6 um square on M9. The table below gives their
+positions (um).
+
+=====  ================================  ===============================  ======
+Rail   x                                 y                                Points
+=====  ================================  ===============================  ======
+VDD    31.08 to 551.08, every 40 (14)    31.08 to 271.08, every 40 (7)    98
+VSS    11.08 to 531.08, every 40 (14)    11.08 to 251.08, every 40 (7)    98
+=====  ================================  ===============================  ======
+
+The project's own stand-in analysis (``make own-ir``) uses 16 um pads at
+the same 40 um pitch. Bumps placed elsewhere need the top's drop analysed
+again.
+
+The static IR drop limit of 3% per rail counts from the bumps and is
+shared between the levels as listed in the table below. Both sign-offs
+analyse it at TT (0.70 V), where 1% is 7.0 mV. The drop ahead of the bumps
+belongs to the chip.
+
+=====  ======  =======  ===========  ===========  =====================
+Level  Share   At TT    VDD          VSS          Run
+=====  ======  =======  ===========  ===========  =====================
+Slice  1.0%    7.0 mV   0.59%        0.64%        043
+Top    2.0%    14.0 mV  1.31%        1.26%        047
+Sum    3.0%    21.0 mV  1.91%        1.89%        045, ``make own-ir``
+=====  ======  =======  ===========  ===========  =====================
+
+Power on the fabric's workload is 308.7 mW at TT (run 047), of which
+304.0 mW is the eight slices at 38.0 mW each (run 043). Each rail therefore
+carries 441 mA at 0.70 V, 54.3 mA of it for each slice and 4.5 mA for each
+bump on average. These are estimates, because every SRAM is taken at
+1.5 mW. No other corner was analysed.
+
+7. Scan
+=======
+
+The scan ports are listed in the table below.
+
+=================  ===  =====  ==========================================
+Port               Dir  Width  Use
+=================  ===  =====  ==========================================
+``scan_mode``      in   1      1 = shift mode, cfg_clk bypassed to
+                               core_clk. Static
+``scan_en``        in   1      1 = shift. Static
+``scan_in``        in   136    Chain inputs
+``scan_out``       out  136    Chain outputs
+=================  ===  =====  ==========================================
+
+The fabric holds 136 chains of 67,277 flops in all. Chains 0 to 7 are the
+top's own, of 605 or 606 flops. Chain 8 + 16s + c is chain c of slice s,
+of 487 or 488 flops. The scan flop drives QN only, so 35 chains invert
+(chains 0, 2 and 5, and chain c = 0, 4, 8 or 12 of every slice). Every
+flop shifts on ``core_clk`` at 10 ns (100 MHz), so one load of the longest
+chain takes 606 cycles (6.06 us). The own scan check (``make own-checks``,
+run 045) traced all 136 chains and shifted 49,955 bits through them in 862
+cycles without a mismatch. Shift mode met setup by 7,252 ps at SS and hold
+by 5.9 ps at FF (run 047). In functional mode ``scan_en`` must be held at
+0 and ``scan_mode`` at 0. No constraint set covers capture (``scan_mode``
+at 1 and ``scan_en`` at 0), which was not timed.
+
+8. Hand-off views
+=================
+
+``make handoff`` writes the views of both levels to ``build/handoff``. The
+slice's LEF, Liberty and GDS are the very files that the fabric's sign-off
+read. Each SDC stands alone. It is written from the final database with
+every port reference resolved, and it states the outside clock latency at
+its corner that its port delays assume (section 2). The views are listed
+in the table below.
+
+=====================  =====  ======  ===============================  =========================================
+View                   Slice  Fabric  Corners                          File
+=====================  =====  ======  ===============================  =========================================
+Abstract LEF           yes    no                                       ``lcf_slice.lef``
+Liberty                yes    no      SS (0.63 V, 100 C), TT (0.70 V,  ``lcf_slice.SS.lib``, ``.TT.lib``,
+                                      25 C), FF (0.77 V, 0 C)          ``.FF.lib``
+GDS                    yes    yes                                      ``LEVEL.gds``
+Final netlist          yes    yes                                      ``LEVEL.v``
+SPEF                   yes    yes     one extraction for SS, TT, FF    ``LEVEL.spef``
+SDC, func and shift    yes    yes     one file per corner              ``LEVEL.MODE.CORNER.sdc``
+=====================  =====  ======  ===============================  =========================================
+
+The slice's Liberty views rest on the SRAMs' typical views and are
+estimates. Sign-off extracts each level once with one set of RC rules and
+times all three corners with that SPEF, and the hand-off does the same. The
+fabric's SPEF holds the top's nets only. The kit has no layout for its
+SRAM macros, so they are empty cells in both GDS files, and the chip must
+merge the memories' own layouts. The set holds no abstract or timing view
+of the fabric itself. The fabric is timed at the chip from its netlist and
+SPEF with the slice's Liberty, or flat with the slice's netlist and SPEF on
+each of ``u_slice_0`` to ``u_slice_7``.
+
+9. Checks at the chip
+=====================
+
+The items that only the chip can check are listed in the table below.
+
+============================================  ===================================
+Item                                          Requirement
+============================================  ===================================
+Port register clocks                          Section 2 latency, within 50 ps
+Interface paths                               Inside the budgets of section 5
+                                              at the chip's own latencies
+``cfg_phase``                                 Toggles every cycle from power-on
+AXI4-Lite master's clock                      Two flops from ``cfg_phase``
+Reset lengths and partners                    Section 4
+Bumps                                         On the points of section 6
+Drop ahead of the bumps                       Outside the fabric's 3%
+SRAM layouts                                  Merged into both GDS levels
+============================================  ===================================
