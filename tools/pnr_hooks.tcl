@@ -17,9 +17,16 @@ proc pnr_hooks::extract {rules} {
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
-proc pnr_hooks::repair_routed {rules setup_margin hold_margin} {
+# Electrical repair runs only where a slew, capacitance or fanout limit is
+# broken. Without -skip_design it took turns on every pin near a limit: on
+# the fabric, 4,323 such pins and 17 rounds of routing with none over.
+proc pnr_hooks::repair_routed {rules setup_margin hold_margin {limits_broken 1}} {
+  set options {}
+  if {!$limits_broken} {
+    lappend options -skip_design
+  }
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] {*}$options
 }
 
 # ----------------------------------------------------------------------------
