@@ -11,11 +11,13 @@ include flow/common/kit.mk
 include tools/tools.mk
 include tools/equiv.mk tools/sim.mk
 -include flow/lcf_fabric/fabric.mk
+-include flow/handoff.mk
 include model/model.mk
 include scripts/own_checks.mk
+include scripts/report.mk
 
 .PHONY: FORCE slice-synth slice-floorplan slice-place slice-abstract ci-slice test-ci-checks \
-        slice-picture slice-early slice-cts test-withdrawn-macro slice-route slice-final slice-gds
+        slice-picture slice-early slice-cts test-withdrawn-macro slice-route slice-eco slice-final slice-gds
 
 # ----------------------------------------------------------------------------
 # Slice settings
@@ -24,6 +26,7 @@ SLICE       := lcf_slice
 SLICE_DIR   := build/$(SLICE)
 SLICE_RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lcf_slice.json"))["files"]))')
 SLICE_SDC   := constraints/$(SLICE).func.sdc
+SLICE_SHIFT_SDC := constraints/$(SLICE).shift.sdc
 SYNTH_RESETS = core_rst_n
 SLICE_FLOW  := flow/$(SLICE)
 COMMON_TCL  := flow/common/setup.tcl flow/common/procs.tcl flow/common/scan.tcl
@@ -77,7 +80,10 @@ $(STAMPS)/cts.sha: $(SLICE_DIR)/3_place.odb FORCE
 $(STAMPS)/route.sha: $(SLICE_DIR)/4_cts.odb FORCE
 	$(call content_stamp,$< $(SLICE_SDC) $(COMMON_TCL) $(SLICE_FLOW)/route.tcl $(PNR_HOOKS),$(LAYOUT_ENV))
 
-$(STAMPS)/final.sha: $(SLICE_DIR)/5_route.odb FORCE
+$(STAMPS)/eco.sha: $(SLICE_DIR)/5_route.odb FORCE
+	$(call content_stamp,$< $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(COMMON_TCL) flow/common/eco.tcl $(SLICE_FLOW)/eco.tcl $(PNR_HOOKS),$(LAYOUT_ENV))
+
+$(STAMPS)/final.sha: $(SLICE_DIR)/5_2_eco.odb FORCE
 	$(call content_stamp,$< $(SLICE_SDC) $(COMMON_TCL) $(SLICE_FLOW)/final.tcl $(PNR_HOOKS),$(LAYOUT_ENV))
 
 $(STAMPS)/gds.sha: $(SLICE_DIR)/6_final.def FORCE
@@ -112,9 +118,16 @@ $(SLICE_DIR)/5_route.odb: $(STAMPS)/route.sha
 	@echo "routing: log $(LOGS)/5_route.log"
 	@$(LAYOUT_ENV) INPUT_DB=$(SLICE_DIR)/4_cts.odb $(call run_pnr,$(SLICE_FLOW)/route.tcl,$(LOGS)/5_route.log)
 
+# Timing ECO on the routed database, in both modes at both corners
+$(SLICE_DIR)/5_2_eco.odb: $(STAMPS)/eco.sha
+	@echo "timing ECO: log $(LOGS)/5_2_eco.log, changes $(REPORTS)/5_2_eco_changes.rpt"
+	@$(LAYOUT_ENV) SHIFT_SDC=$(SLICE_SHIFT_SDC) INPUT_DB=$(SLICE_DIR)/5_route.odb \
+	  $(call run_pnr,$(SLICE_FLOW)/eco.tcl,$(LOGS)/5_2_eco.log)
+	@head -1 $(REPORTS)/5_2_eco_changes.rpt
+
 $(SLICE_DIR)/6_final.odb: $(STAMPS)/final.sha
 	@echo "fill and final checks: log $(LOGS)/6_final.log"
-	@$(LAYOUT_ENV) INPUT_DB=$(SLICE_DIR)/5_route.odb $(call run_pnr,$(SLICE_FLOW)/final.tcl,$(LOGS)/6_final.log)
+	@$(LAYOUT_ENV) INPUT_DB=$(SLICE_DIR)/5_2_eco.odb $(call run_pnr,$(SLICE_FLOW)/final.tcl,$(LOGS)/6_final.log)
 
 $(SLICE_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	@echo "GDS: log $(LOGS)/6_gds.log"
@@ -139,6 +152,7 @@ slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
 slice-place:     $(SLICE_DIR)/3_place.odb
 slice-cts:       $(SLICE_DIR)/4_cts.odb
 slice-route:     $(SLICE_DIR)/5_route.odb
+slice-eco:       $(SLICE_DIR)/5_2_eco.odb
 slice-final:     $(SLICE_DIR)/6_final.odb
 slice-gds:       $(SLICE_DIR)/6_final.gds
 slice-abstract:  $(SLICE_DIR)/abstract/lcf_slice_slow.lib
@@ -216,10 +230,18 @@ ci:
 # ----------------------------------------------------------------------------
 # Each level is rebuilt to GDS, the sign-off command judges the slice and
 # then the fabric, one run at a time, and the project's own checks follow.
-.PHONY: signoff
+# A release passes --release, which fails on any open item.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 14
+
+.PHONY: signoff release
 signoff:
 	$(MAKE) slice-gds slice-abstract
 	$(MAKE) fabric-gds fabric-views
-	signoff run signoff/lcf_slice.toml --out build/signoff_slice_full
-	signoff run signoff/lcf_fabric.toml --out build/signoff_fabric_full
+	signoff run signoff/lcf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_slice_full
+	signoff run signoff/lcf_fabric.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_fabric_full
 	$(MAKE) own-checks
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff

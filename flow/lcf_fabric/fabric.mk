@@ -3,7 +3,7 @@
 # Fabric top stages, from synthesis to GDS
 # ============================================================================
 
-.PHONY: fabric-synth fabric-floorplan fabric-place fabric-cts fabric-shift-hold fabric-route fabric-final fabric-gds fabric-views \
+.PHONY: fabric-synth fabric-floorplan fabric-place fabric-cts fabric-shift-hold fabric-route fabric-eco fabric-final fabric-gds fabric-views \
         fabric-early fabric-picture fabric-floorplan-check slice-floorplan-check
 
 # ----------------------------------------------------------------------------
@@ -71,7 +71,10 @@ $(FABRIC_STAMPS)/shift_hold.sha: $(FABRIC_DIR)/4_cts.odb FORCE
 $(FABRIC_STAMPS)/route.sha: $(FABRIC_DIR)/4_1_shift_hold.odb FORCE
 	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/route.tcl,$(FABRIC_ENV) slow fast)
 
-$(FABRIC_STAMPS)/final.sha: $(FABRIC_DIR)/5_route.odb FORCE
+$(FABRIC_STAMPS)/eco.sha: $(FABRIC_DIR)/5_route.odb FORCE
+	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_SHIFT_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/eco.tcl $(PNR_HOOKS),$(FABRIC_ENV) slow fast)
+
+$(FABRIC_STAMPS)/final.sha: $(FABRIC_DIR)/5_2_eco.odb FORCE
 	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/final.tcl,$(FABRIC_ENV) slow fast)
 
 $(FABRIC_STAMPS)/gds.sha: $(FABRIC_DIR)/6_final.def FORCE
@@ -131,9 +134,16 @@ $(FABRIC_DIR)/5_route.odb: $(FABRIC_STAMPS)/route.sha
 	@$(FABRIC_ENV) CORNERS='slow fast' INPUT_DB=$(FABRIC_DIR)/4_1_shift_hold.odb \
 	  $(call run_pnr,$(FABRIC_FLOW)/route.tcl,$(FABRIC_LOGS)/5_route.log)
 
+# Timing ECO on the routed database, in both modes at both corners
+$(FABRIC_DIR)/5_2_eco.odb: $(FABRIC_STAMPS)/eco.sha
+	@echo "timing ECO: $(FABRIC), log $(FABRIC_LOGS)/5_2_eco.log, changes $(FABRIC_REPORTS)/5_2_eco_changes.rpt"
+	@$(FABRIC_ENV) SHIFT_SDC='$(FABRIC_SHIFT_SDC)' CORNERS='slow fast' INPUT_DB=$(FABRIC_DIR)/5_route.odb \
+	  $(call run_pnr,$(FABRIC_FLOW)/eco.tcl,$(FABRIC_LOGS)/5_2_eco.log)
+	@head -1 $(FABRIC_REPORTS)/5_2_eco_changes.rpt
+
 $(FABRIC_DIR)/6_final.odb: $(FABRIC_STAMPS)/final.sha
 	@echo "fill and final checks: $(FABRIC), log $(FABRIC_LOGS)/6_final.log"
-	@$(FABRIC_ENV) CORNERS='slow fast' INPUT_DB=$(FABRIC_DIR)/5_route.odb \
+	@$(FABRIC_ENV) CORNERS='slow fast' INPUT_DB=$(FABRIC_DIR)/5_2_eco.odb \
 	  $(call run_pnr,$(FABRIC_FLOW)/final.tcl,$(FABRIC_LOGS)/6_final.log)
 
 # The slice's own GDS replaces its abstract in the merge.
@@ -153,6 +163,7 @@ fabric-place:     $(FABRIC_DIR)/3_place.odb
 fabric-cts:       $(FABRIC_DIR)/4_cts.odb
 fabric-shift-hold: $(FABRIC_DIR)/4_1_shift_hold.odb
 fabric-route:     $(FABRIC_DIR)/5_route.odb
+fabric-eco:       $(FABRIC_DIR)/5_2_eco.odb
 fabric-final:     $(FABRIC_DIR)/6_final.odb
 fabric-gds:       $(FABRIC_DIR)/6_final.gds
 fabric-views:     $(SLICE_TYPICAL_LIB)

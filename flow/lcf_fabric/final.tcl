@@ -84,6 +84,9 @@ puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max -corner slo
 puts $summary [format "hold_slow_wns_ps %.1f" [worst_slack -min -corner slow]]
 puts $summary [format "hold_fast_wns_ps %.1f" [worst_slack -min -corner fast]]
 puts $summary [format "hold_fast_tns_ps %.1f" [total_negative_slack -min -corner fast]]
+puts $summary "trunk_end_arrival_ps [arrival_range [get_pins clock_h0_*/A]]"
+puts $summary "branch_arrival_ps [arrival_range [get_pins clock_h1_*/A]]"
+puts $summary "column_arrival_ps [arrival_range [get_pins clock_h2_*/A]]"
 puts $summary "slice_clock_arrival_ps [arrival_range [get_pins u_slice_*/core_clk]]"
 puts $summary "register_clock_arrival_ps [arrival_range $register_pins]"
 puts $summary "instances [llength [[ord::get_db_block] getInsts]]"

@@ -79,14 +79,6 @@ if {$antenna_count > 0} {
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
   -output_drc $reports/5_route_drc.rpt -verbose 1
 
-# ----------------------------------------------------------------------------
-# Repair on extracted parasitics
-# ----------------------------------------------------------------------------
-# Extraction puts the SRAM inputs and scan ports up to 15 ps under hold at
-# FF, against a small pass at global route.
-source $::env(PNR_HOOKS)
-pnr_hooks::repair_routed $::env(PLATFORM_DIR)/rcx_patterns.rules 10 5
-
 check_antennas -report_file $reports/5_route_antenna.rpt
 
 # ----------------------------------------------------------------------------

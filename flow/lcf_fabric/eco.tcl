@@ -1,0 +1,61 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO on the routed fabric
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/common/setup.tcl
+source flow/common/procs.tcl
+source flow/common/eco.tcl
+source flow/lcf_fabric/settings.tcl
+source $::env(PNR_HOOKS)
+
+set reports $::env(REPORTS)
+set rules   $::env(PLATFORM_DIR)/rcx_patterns.rules
+set scenes  [lcf::load_modes $::env(SDC) $::env(SHIFT_SDC)]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_LAYERS
+
+# M8 and M9 carry only supply straps, but extraction needs their resistance.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# ----------------------------------------------------------------------------
+# Extracted timing before repair
+# ----------------------------------------------------------------------------
+pnr_hooks::extract $rules
+set before_table [lcf::timing_table $scenes "before repair"]
+puts $before_table
+lcf::timing_reports $scenes $reports/5_2_eco_before
+set before_cells [lcf::cell_snapshot]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The engine nets stay as placed (dont_touch), so hold at the slices'
+# engine pins is the slices' own and this repair leaves it alone.
+unset_dont_use [get_lib_cells $HOLD_DELAY_CELLS]
+pnr_hooks::repair_routed $rules 10 5 [expr {[lcf::limit_violations] > 0}]
+set_dont_use [get_lib_cells $HOLD_DELAY_CELLS]
+check_placement -verbose
+check_antennas -report_file $reports/5_2_eco_antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Extracted timing after repair
+# ----------------------------------------------------------------------------
+pnr_hooks::extract $rules
+set after_table [lcf::timing_table $scenes "after repair"]
+puts $after_table
+lcf::timing_reports $scenes $reports/5_2_eco
+
+set changes [lcf::write_changes $before_cells [lcf::cell_snapshot] $reports/5_2_eco_changes.rpt]
+set summary [open $reports/5_2_eco_summary.txt w]
+puts $summary $before_table
+puts $summary $after_table
+puts $summary "changed cells $changes"
+close $summary
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+write_db  $::env(RESULTS)/5_2_eco.odb
+write_def $::env(RESULTS)/5_2_eco.def
