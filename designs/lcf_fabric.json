@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=cfg_phase_hold"
     ],
     "timescale": "1ns/1ps"
   },
