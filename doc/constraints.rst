@@ -42,7 +42,7 @@ Engine (``eng_*``)         core_clk    445        445        0
 ``cfg_phase``              core_clk    445                   0
 Coprocessor (``cop_*``)    core_clk    555        555        0
 AXI4-Lite (``axi_*``)      cfg_clk     1000       1000       0
-Scan (func mode)           core_clk    555        555        0
+Scan (func mode)           core_clk    100        100        0
 All ports (shift mode)     core_clk    2000       2000       0
 =========================  ==========  =========  =========  =========
 

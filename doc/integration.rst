@@ -249,8 +249,9 @@ SPEF                   yes    yes     one extraction for SS, TT, FF    ``LEVEL.s
 SDC, func and shift    yes    yes     one file per corner              ``LEVEL.MODE.CORNER.sdc``
 =====================  =====  ======  ===============================  =========================================
 
-The slice's Liberty views rest on the SRAMs' typical views and are
-estimates. Sign-off extracts each level once with one set of RC rules and
+The fabric's GDS holds the slice's layout merged, as the cell ``lcf_slice``
+placed eight times, so it stands alone apart from the SRAMs. The slice's
+Liberty views rest on the SRAMs' typical views and are estimates. Sign-off extracts each level once with one set of RC rules and
 times all three corners with that SPEF, and the hand-off does the same. The
 fabric's SPEF holds the top's nets only. The kit has no layout for its
 SRAM macros, so they are empty cells in both GDS files, and the chip must
@@ -258,6 +259,14 @@ merge the memories' own layouts. The set holds no abstract or timing view
 of the fabric itself. The fabric is timed at the chip from its netlist and
 SPEF with the slice's Liberty, or flat with the slice's netlist and SPEF on
 each of ``u_slice_0`` to ``u_slice_7``.
+
+The stand-alone SDC gives each port's outside latency as a number, so the
+timer can no longer credit the clock path that the port register and the
+fabric's register share. Output paths therefore read 4 to 46 ps less setup
+slack at the fabric (SS, func) than under the project's own constraints,
+and input paths read the same. Reading each SDC back with its netlist,
+SPEF and Liberty gave no warning about a missing object in any of the 12
+files (``make handoff``, on the layouts of runs 043 and 047).
 
 9. Checks at the chip
 =====================

@@ -10,21 +10,41 @@ fabric. Its outline, macros, pins and power grid are set by the scripts in
 ==========
 
 The outline is 2340 sites by 360 rows, 126.36 x 97.20 um (aspect 1.30), with
-the core on the die edge. It is sized for the specification's 53%
-utilization (cells, taps and macros over the core) from the slice at 36
-merge entries (run 017), as listed in the table below.
+the core on the die edge. It was sized at RTL freeze for the specification's
+53% utilization (cells, taps and macros over the core) from the slice at 36
+merge entries (run 017), and it is frozen.
 
-================================  ============
-Item                              Area (um2)
-================================  ============
-Placed cells, scan and repair     4,748
-Taps (1,383)                      about 60
-Macros (8)                        1,796
-Total                             6,604
-Core                              12,282
-================================  ============
+Utilization is judged on the placed slice. Placement is the last stage that
+CI builds, and it is the last stage at which the outline and the density
+target still decide where cells go. The clock tree, hold repair and the
+timing ECO add buffers into the free space after that, so the placed figure
+must lie within 3 points of the target, and the later figures are reported
+beside it. The table below gives the figures of the signed-off slice
+(run 043), with standard cells counted without taps and fill.
 
-The placed slice fills 53.8% of the core. The clock tree and hold repair are expected to add about 2 points.
+===============  ==========  ============  =====================
+Stage            Cells       Cell area     Utilization
+                             (um2)
+===============  ==========  ============  =====================
+Placed           26,695      4,819         54.2%
+Clock tree       29,090      5,092         56.4%
+Routed, final    30,315      5,172         57.1%
+===============  ==========  ============  =====================
+
+Macros take 1,796 um2 and the 1,383 taps about 40 um2 of the 12,282 um2
+core at every stage. The 2.9 points between placement and routing are the
+clock tree (274 buffers) and 3,465 hold buffers. The hold repair answers
+the -100 ps minimum input delay of the engine inputs, which the slice
+repairs on the fabric's behalf, and the SRAM inputs' hold at FF.
+
+The routed slice shows no cost of the 57.1%. Global routing left one gcell
+one track over its capacity (16 horizontal tracks, at x = 70.1 um,
+y = 56.4 um, between the two bank pairs), detailed routing fell from 2,301
+violations in its first pass to none in its sixth, and the final checks
+report no routing violation, no antenna violation and no slew, capacitance
+or fanout violation (run 043, final stage reports). Setup at SS holds
+41.5 ps and hold at FF 7.2 ps at sign-off. No report calls for a larger
+outline.
 
 2. Macros
 =========
@@ -76,7 +96,7 @@ Group                                                    Pins     Side
 ``scan_out``                                             16       east
 =======================================================  =======  ==========
 
-``core_clk`` sits at the middle of the south edge (x = 68.85 um), the same
+``core_clk`` sits on the south edge at x = 63.18 um, the same
 point in every copy of the slice.
 
 4. Power grid

@@ -529,9 +529,9 @@ the port delays from it (``at_mean_arrival``).
 =========================
 
 The static IR-drop limit of 3% per rail is shared out because the drops of
-the two levels add. A slice may drop 1.0% (6.3 mV at 0.63 V) from its M6
-straps, and the top's grid 2.0% (12.6 mV) from the bumps to the slice straps
-and the band rails. The analysis takes 1.5 mW for each of the 64 macros, all
+the two levels add. A slice may drop 1.0% (7.0 mV at the 0.70 V of TT,
+where sign-off analyses the drop) from its M6 straps, and the top's grid
+2.0% (14.0 mV) from the bumps to the slice straps and the band rails. The analysis takes 1.5 mW for each of the 64 macros, all
 active, and a script adds the two levels for the flat figure.
 
 The top's grid is listed in the table below. M8 and M9 carry no signals, so

@@ -13,9 +13,10 @@ STAGES = ["synth", "floorplan", "place", "cts", "route", "final"]
 WITHDRAWN = {"fakeram_256x64"}
 
 # Slice utilization is (cells, taps and macros) over the core, as signoff
-# counts it. The 53% target is an estimate from the first synthesis, and the
-# clock tree and hold buffers still add some 2 points after placement, so a
-# placed slice may lie 3 points either side.
+# counts it. The 53% is the specification's target. It is judged on the
+# placed slice, the last stage that CI builds, and the clock tree and hold
+# buffers add about 3 points after placement, so a placed slice may lie 3
+# points either side.
 SLICE_UTILIZATION = (53.0, 3.0)
 SLICE_ASPECT = (1.3, 0.05)
 TOP_ASPECT = (2.0, 0.02)
