@@ -515,10 +515,27 @@ group, because paths between them are timed at 1.111 ns.
 
 On the layouts of run 045 the registers of both levels arrive at 456.6 to
 504.0 ps at SS, inside the 595 ps limit, with 47.3 ps of skew at SS and
-66.9 ps at FF. The slice pins see the trunk and H-tree at 265 to 277 ps at
-SS in the flow's estimate (run 044), over the trunk's 250 ps share, which
-the slices' own 189 ps of mean insertion (run 043) leaves room for. The cfg_clk registers arrive at 469.4
-to 504.0 ps, inside the core_clk registers' window.
+66.9 ps at FF. The cfg_clk registers arrive at 469.4 to 504.0 ps, inside
+the core_clk registers' window.
+
+The built split of the insertion is listed in the table below, at SS on
+the final layouts of run 048 with the flow's extraction (the fabric's and
+the slice's final-stage reports). The trunk and H-tree take 268 to 283 ps,
+18 to 33 ps over their 250 ps share, because the trunk alone runs 145 ps
+from the southwest pin to the die centre. The slices take at most 215.8 ps
+of their 280 ps share, so the total stays 96.6 ps inside the limit.
+
+=================================  ================  ===========
+Segment                            Built (ps)        Budget (ps)
+=================================  ================  ===========
+Pin to die centre (trunk)          144.9
+Centre to branch points            44.0 to 44.4
+Branch points to column buffers    42.2 to 53.3
+Column buffers to slice pins       36.4 to 40.2
+Pin to slice pin                   267.9 to 282.6    250
+Slice pin to flop                  166.7 to 215.8    280
+Pin to flop, both levels           434.6 to 498.4    530 (595)
+=================================  ================  ===========
 
 Every port delay counts from registers outside the fabric clocked at the
 fabric's mean register insertion delay. The chip must clock those registers
