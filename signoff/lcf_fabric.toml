@@ -110,3 +110,28 @@ scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "each reset pin enters a two-flop synchronizer in its own domain, which clears the domain on both edges"
+
+# Planted faults
+[[fault]]
+name  = "result_extra_register"
+patch = "tests/cases/faults/result_extra_register.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+name  = "axi_master_one_flop"
+patch = "tests/cases/faults/axi_master_one_flop.patch"
+fails = "bench:run/test=cfg_phase_hold"
+
+[[fault]]
+name    = "scan_in_swapped"
+build   = "python3 tests/cases/faults/scan_break.py swapped_in build/lcf_fabric/6_final.v"
+command = "make own-scan OWN_OUT=build/faults/scan"
+says    = "chain from scan_in[0] ends at scan_out[1]"
+needs   = ["build/lcf_fabric/6_final.v", "build/lcf_slice/6_final.v"]
+
+[[fault]]
+name    = "scan_link_cut"
+build   = "python3 tests/cases/faults/scan_break.py cut_link build/lcf_fabric/6_final.v"
+command = "make own-scan OWN_OUT=build/faults/scan"
+says    = "scan shift: FAIL, 1 of 136 chains"
+needs   = ["build/lcf_fabric/6_final.v", "build/lcf_slice/6_final.v"]

@@ -59,3 +59,24 @@ name      = ["eng_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.475]
 output_ns = [0.0, 0.475]
+
+# Planted faults
+[[fault]]
+name  = "cam_no_loop_back"
+patch = "tests/cases/faults/cam_no_loop_back.patch"
+fails = "bench"
+
+[[fault]]
+name  = "line_buffer_banks_swapped"
+patch = "tests/cases/faults/line_buffer_banks_swapped.patch"
+fails = "bench"
+
+[[fault]]
+name  = "miss_queue_no_bypass"
+patch = "tests/cases/faults/miss_queue_no_bypass.patch"
+fails = "bench:run/test=latency,seed=1"
+
+[[fault]]
+name  = "slice_result_delayed"
+patch = "tests/cases/faults/slice_result_delayed.patch"
+fails = "bench:run/test=latency,seed=1"
