@@ -211,17 +211,22 @@ coprocessors' and AXI4-Lite master's port registers within 50 ps of that mean
 ``cfg_phase`` toggles every core cycle and is sampled on every ``core_clk``
 edge by a port register. The divide flop, whose output is cfg_clk, loads the
 inverse of that register, so after each edge cfg_clk equals the value that
-``cfg_phase`` had before the edge. The AXI4-Lite master must derive its clock
-from the same ``cfg_phase`` by the same two flops (a register on
-``core_clk`` that samples it, and a flop that loads the register's
-inverse), so that its rising edges and the fabric's are the same
-``core_clk`` edges for any sequence on ``cfg_phase``. A single flop loading
-``cfg_phase`` gives the same clock only while ``cfg_phase`` toggles every
-cycle. ``cfg_phase`` must toggle from power-on, through both resets, and
-the fabric never resets it. A cfg_clk cycle starts at each ``core_clk``
-edge at which the divide flop loads 1, that is, where the phase register
-held 0 before the edge. While ``cfg_phase`` toggles, that is every edge
-before which ``cfg_phase`` is 1.
+``cfg_phase`` had before the edge. The AXI4-Lite master must derive its
+clock from the same ``cfg_phase`` by the same two flops (a register on
+``core_clk`` that samples it, and a flop that loads the register's inverse),
+so that its rising edges and the fabric's are the same ``core_clk`` edges
+for any sequence on ``cfg_phase``. A single flop loading ``cfg_phase`` gives
+the same clock only while ``cfg_phase`` toggles every cycle. ``cfg_phase``
+must toggle from power-on, through both resets, and the fabric never resets
+it. A cfg_clk cycle starts at each ``core_clk`` edge at which the divide
+flop loads 1, that is, where the phase register held 0 before the edge.
+While ``cfg_phase`` toggles, that is every edge before which ``cfg_phase``
+is 1. A master clocked by these two flops stays in step with the fabric when
+``cfg_phase`` is held. In the fabric testbench's run ``cfg_phase_hold``,
+holds of 2 to 7 core cycles at 0 and at 1 during AXI4-Lite and engine
+traffic each stretched one cfg_clk cycle to the hold plus one core cycle,
+and every transfer completed once with correct data (bench run
+build/bench_fabric_hold, 2026-12-24).
 
 The AXI4-Lite master must be reset with ``cfg_rst_n``. A cfg reset alone
 drops any transaction that the slave had already taken, without a response.

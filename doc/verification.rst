@@ -27,7 +27,8 @@ Run                 Covers
 workload, seed 1    Lookup, beat, burst result and lone-port rate figures, and
                     the rate with every port on lines of its own
 latency, seed 1     Request and result latency without contention, beats out
-                    of order and interleaved, a lane with no credit
+                    of order and interleaved, a lane with no credit. The 16
+                    lone lookups must take exactly 4 and 6 cycles
 merge, seed 1       Back-to-back merges, a lookup around its entry's first
                     beat
 entries, seed 1     Table full to its last entry, one entry freed at a time,
@@ -45,15 +46,18 @@ reset, seeds 1-2    Resets in mid-traffic and at each cycle around a handshake
 
 The fabric testbench is ``tb/lcf_fabric_tb.sv`` with its register map in
 ``tb/fabric/fabric_tb_pkg.sv``. It keeps one slice model per slice, and its
-AXI4-Lite master runs on a clock loaded from ``cfg_phase`` as the interface
-specification requires. Its eight runs are listed in the table below.
+AXI4-Lite master runs on a clock derived from ``cfg_phase`` as the interface
+specification requires: a register on ``core_clk`` samples ``cfg_phase``
+and a flop loads the register's inverse. Its nine runs are listed in the
+table below.
 
 ==================  ==========================================================
 Run                 Covers
 ==================  ==========================================================
 workload            Lookup, beat, burst result and lone-engine figures
 latency             Request and result latency against the limits of 8 and 9
-                    cycles, interleaved lines, a starved lane
+                    cycles, interleaved lines, a starved lane. The 32 lone
+                    lookups must take exactly 6 and 8 cycles
 shared_stale        Two and eight slices on one line, stale and duplicate
                     beats, STATUS write one to clear, every slice's entry
                     table held full twice, slice 5's beat mux with two ports
@@ -67,7 +71,53 @@ reset_sweep         Resets at each cycle of an engine handshake and of an AXI
                     transfer
 random, seeds 1-2   Random traffic, backpressure, credit starvation, slice
                     enable changes
+cfg_phase_hold      ``cfg_phase`` held at 0 and at 1 for 2 to 7 core cycles
+                    during register and engine traffic
 ==================  ==========================================================
+
+1.3 Exact latency
+-----------------
+
+The latency runs keep the limits of 8 and 9 cycles (6 and 7 for the slice's
+part) for every case, and add an exact check for the lone lookups, which
+meet no contention. Each must take the cycles of the pipeline tables of the
+Holme-LCF specification, section Pipeline and latency, listed below.
+
+=======  ==========================================  =====  =====  =====
+Level    Path                                        Cases  Limit  Exact
+=======  ==========================================  =====  =====  =====
+Fabric   Engine handshake to ``cop_req_valid``       32     8      6
+Fabric   ``cop_rsp`` handshake to ``eng_rsp_valid``  32     9      8
+Slice    Engine handshake to ``miss_valid``          16     6      4
+Slice    ``fill_valid`` to ``eng_rsp_valid``         16     7      6
+=======  ==========================================  =====  =====  =====
+
+Cases with two waiters, interleaved lines or a starved lane keep the limit
+alone. Each run fails if fewer exact checks ran than planned.
+
+1.4 Held cfg_phase
+------------------
+
+The interface specification asks that ``cfg_phase`` toggle every core cycle,
+and that the chip clock its AXI4-Lite master from it by the fabric's two
+flops. The cfg_phase_hold run shows what a hold does with the master so
+clocked. Twenty holds, ten at each value and two of each length (2, 3, 4, 5
+and 7 core cycles), start at random points of continuous register traffic
+(each CTRL write read back, and a CTRL write paired with a read of ID) while
+every engine offers random lookups. The run fails if any of the following
+is seen:
+
+- a slave output (ready, response valid, data or response code) that
+  changes at a core edge where the master's clock did not rise
+- a hold of n cycles whose longest cfg_clk cycle is not n + 1 core cycles
+- a write or read whose handshake count on any channel differs from the
+  transfers presented, or a read that returns wrong data
+- no hold at either value that falls inside an open transfer
+
+The run passed in the bench run build/bench_fabric_hold of 2026-12-24
+(``--only bench``, every fabric run). Each hold of n core cycles gave one
+cfg_clk cycle of n + 1 core cycles at both values, and every one of the 20
+writes and 30 reads was taken and answered once with the expected data.
 
 2. Checks added for the mutant survivors
 ========================================
@@ -192,11 +242,76 @@ Slice   before, build/signoff_slice_bench           1.1
 Slice   after, build/vplus/slice_mutants            1.4
 Fabric  before, build/signoff_fabric_bench          26.6
 Fabric  after, build/vplus/fabric_mutants           27.7
+Slice   exact latency, build/faults_bench_slice     1.6
+Fabric  cfg_phase_hold, build/bench_fabric_hold     31.5
 ======  ==========================================  =========
 
 The fabric's entry tables and beat mux check take the shared_stale run from
 1,008 to 4,258 core cycles, and the counter sweeps take the axi run from
 4,296 to 5,382.
+
+3.4 Planted faults
+------------------
+
+The faults of the table below are planted by the sign-off command in a copy
+of the project (``[[fault]]`` in each level's configuration), and each must
+turn a passing item into a failing one. The patches and the netlist script
+are in ``tests/cases/faults``. Every item that they rely on passed on the
+clean tree in the bench runs build/faults_bench_slice and
+build/bench_fabric_hold and in ``make own-scan`` (build/faults_scan_clean),
+all of 2026-12-24.
+
+=========================  ======  ========================================  ===================================
+Fault                      Level   Plants                                    Caught by
+=========================  ======  ========================================  ===================================
+cam_no_loop_back           Slice   A lookup cannot match the entry           Every run but pool: the merge
+                                   allocated in the cycle before, so         CAM's one-match assertion, and the
+                                   back-to-back lookups of one line do not   bench's second request of a
+                                   merge                                     pending line (random seed 1)
+line_buffer_banks_swapped  Slice   Fill writes exchange banks 0 and 1, and   workload: wrong data on port 0
+                                   2 and 3
+miss_queue_no_bypass       Slice   A push into the empty miss queue waits a  latency: lone request took 5
+                                   cycle in the queue                        cycles, exactly 4 expected
+slice_result_delayed       Slice   One more register at the slice's          latency: a result event counted
+                                   ``eng_rsp`` outputs                       ahead of its result, then lone
+                                                                             result took 7 cycles, exactly 6
+                                                                             expected
+result_extra_register      Fabric  One more register between the response    latency: lone result took 9
+                                   crossbar's fill register and the slice    cycles, exactly 8 expected (the
+                                   pins                                      limit of 9 still holds), and axi:
+                                                                             a COUNT read one beat short
+axi_master_one_flop        Fabric  The bench's AXI master clocked by one     cfg_phase_hold: slave outputs
+                                   flop loading ``cfg_phase``                change between master edges
+scan_in_swapped            Fabric  Top ``scan_in`` bits 0 and 1 exchanged    ``make own-scan``: the chain trace
+                                   in the final netlist of the fault run's   (chain from scan_in[0] ends at
+                                   copy                                      scan_out[1])
+scan_link_cut              Fabric  The clock pin of the first top scan flop  ``make own-scan``: the shift
+                                   tied low in the final netlist of the      simulation (1 of 136 chains fails)
+                                   fault run's copy
+=========================  ======  ========================================  ===================================
+
+The tries are the ``--only faults`` runs build/faults_try_slice2 and
+build/faults_try_fabric2 of 2026-12-24, which caught every fault. Each also
+runs the items on a clean copy first. The slice's four faults took 119 s (2
+minutes with the copy) and the fabric's four took 537 s (9 minutes with the
+copy), with 4 cores each and one level after the other, while a whole fabric
+sign-off run shared the machine. A chain's broken wiring fails the trace
+before the simulation starts, so the cut clock stands for a chain that the
+trace accepts and that still does not shift.
+
+3.5 Throughput
+--------------
+
+The slice bench's beat rate of 0.500 per cycle (run 043) is the slice's own
+figure, and equals its fill input's bound of one beat every other cycle.
+The fabric bench's workload gives 0.453 per slice (run 047). The four
+coprocessor ports deliver at most four beats a cycle to the eight slices,
+that is at most 0.5 per slice, and the response crossbar's arbitration
+costs the rest. In that measurement only slices 0 and 5 stream, so the
+ports themselves are not full. A beat at the head of a port's skid buffer
+for a slice that took a beat in the cycle before holds back the beats
+behind it for the other slice. That share is read from the design and is
+not measured on its own.
 
 4. Misses and weaknesses
 ========================
@@ -246,3 +361,22 @@ added, are listed below.
    run 045 passed all eight fabric runs on the synthesized and the final
    netlists from four start states, so the netlists of that run keep the
    order.
+
+7. The cfg_phase_hold run reads the ports alone, so the fabric's cfg_clk is
+   not seen. Its edges are inferred from the slave's outputs, which change
+   only after a cfg_clk edge, and a slave that answered nothing for a while
+   would let a misplaced edge pass unseen for that while. Holds are 2 to 7
+   core cycles long, and none falls inside a reset.
+
+8. With a single-flop master every fabric run but cfg_phase_hold still
+   passes, as the try of axi_master_one_flop showed, because the two
+   clocks agree while ``cfg_phase`` toggles.
+
+9. The fabric's runs took 31.5 s together in build/bench_fabric_hold,
+   against the limit of 40 s, and the cfg_phase_hold run took 1.5 s of it.
+   The times vary with the machine's load, so the margin of 8.5 s is not
+   fixed.
+
+10. The cfg_phase_hold run, the exact-latency checks and the two-flop
+    master clock have run on the RTL only. No gate-level run (``gatesim``)
+    has been made with them since run 047.
