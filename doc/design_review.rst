@@ -131,3 +131,42 @@ T5   Five statements of the documents contradicted the   Low       Corrected    
      edge-gap sum, a section reference, a setup time
      given as a slack)
 ===  ==================================================  ========  ==================================================  =========================================
+
+4. Closure findings
+===================
+
+Before the closing sign-off, the weaknesses that earlier runs and reviews
+had listed were settled at their cause. They are listed in the table below,
+with the findings that came up on the way.
+
+===  ==================================================  ========  ==================================================  =========================================
+No.  Failing case                                        Severity  Fix                                                 Covered by
+===  ==================================================  ========  ==================================================  =========================================
+C1   T2 had no run: nothing held ``cfg_phase`` for two   Low       The bench's AXI4-Lite master is clocked by the two  ``fabric test=cfg_phase_hold``, fault
+     cycles or more                                                flops of the interface. Holds of 2 to 7 cycles      ``axi_master_one_flop``, runs 048, 049
+                                                                   lengthen one cfg_clk cycle and lose or repeat no
+                                                                   transfer
+C2   T3: the floorplan check called the 53% target an    Low       The check and the slice layout document take the    ``make slice-floorplan-check``, run 043
+     estimate, and the routed 57.1% was not judged                 target at placement, give the later stages beside
+                                                                   it, and read the routed reports: no overflow past
+                                                                   one track, no routing or electrical violation
+C3   T4: nothing timed shift mode after routing. The     Low       A timing ECO stage of each level times both modes   ``5_2_eco`` reports, runs 048, 049
+     routed fabric held -0.9 ps of shift hold at FF                at SS and FF on the routed database and repairs
+     in the flow's extraction                                      them. The fabric's took it to +11.2 ps
+C4   The trunk and H-tree reach the slice pins at 268    Low       None. The slices take at most 215.8 ps of their     Specification section 8, run 048
+     to 283 ps against the plan's 250 ps                           280 ps, and the total stays 96.6 ps inside the
+                                                                   limit
+C5   The latency checks held only the limits, so one     Medium    Lone lookups must take the pipeline's exact 6 and   Faults ``result_extra_register``,
+     more register on the result path (9 cycles)                   8 cycles at the fabric and 4 and 6 in the slice.    ``slice_result_delayed``,
+     passed the fabric bench                                       The limit checks are unchanged                      ``miss_queue_no_bypass``
+C6   The fabric bench's beat rate of 0.453 per slice     Low       None. Only two slices stream in that run, and the   Verification section 3
+     was not explained                                             crossbar's arbitration costs the rest. The slice's
+                                                                   own figure is 0.500
+C7   No constraint set times scan capture                Low       None. Capture takes the functional paths, which     Not covered
+     (``scan_mode`` = 1, ``scan_en`` = 0)                          func mode times at 1.111 ns, but the clock muxes'
+                                                                   bypass under ``scan_mode`` = 1 is timed only with
+                                                                   ``scan_en`` high (shift mode)
+C8   The stand-alone hand-off SDC states each port's     Low       None. Output paths read 4 to 46 ps less setup       ``make handoff``, integration notes
+     outside latency as a number, so the timer loses               slack (fabric, SS). The integration notes say so    section 8
+     the clock path shared with the fabric's registers
+===  ==================================================  ========  ==================================================  =========================================
