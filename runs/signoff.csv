@@ -6,19 +6,19 @@ lcf_fabric,bench_lone_lookup_rate,0.437
 lcf_fabric,bench_lookup_rate,1
 lcf_fabric,bench_request_latency,6
 lcf_fabric,bench_result_latency,8
-lcf_fabric,cell_area_um2,4942.65
+lcf_fabric,cell_area_um2,4889.08
 lcf_fabric,core_area_um2,156486
 lcf_fabric,die_area_um2,158304
 lcf_fabric,excepted_endpoints,8
 lcf_fabric,exceptions,8
-lcf_fabric,hold_slack_ns,0.005608
+lcf_fabric,hold_slack_ns,0.007716
 lcf_fabric,max_delays_ns,11.111
 lcf_fabric,period_ns,1.111
-lcf_fabric,power_mw,308.682
-lcf_fabric,setup_slack_ns,0.016112
-lcf_fabric,synth_cells,18724
+lcf_fabric,power_mw,308.687
+lcf_fabric,setup_slack_ns,0.013624
+lcf_fabric,synth_cells,18652
 lcf_fabric,timed_endpoints,31226
-lcf_fabric,wire_length_um,903807
+lcf_fabric,wire_length_um,880849
 lcf_slice,bench_beat_rate,0.5
 lcf_slice,bench_burst_result_rate,4
 lcf_slice,bench_lone_lookup_rate,0.436
