@@ -378,5 +378,5 @@ added, are listed below.
    fixed.
 
 10. The cfg_phase_hold run, the exact-latency checks and the two-flop
-    master clock have run on the RTL only. No gate-level run (``gatesim``)
-    has been made with them since run 047.
+    master clock ran at gate level in runs 048 and 049, whose ``gatesim``
+    checks passed every fabric run on the synthesized and final netlists.

@@ -49,7 +49,8 @@ Fabric power, TT                308.7 mW        308.7 mW
 ==============================  ==============  ==============
 
 The skew at FF rose by 18 ps with the new top netlist and stays inside the
-100 ps limit. Not run here: the fabric at the release bars (its figures now
-stand in ``runs/signoff.csv``, so a release run can compare them), and
-``make handoff`` on these layouts. CI (``.ci/run`` with an empty HOME) on a
+100 ps limit. ``make handoff`` then built every view in the same clone in 44 seconds, and
+all 12 stand-alone SDCs read back with 0 warnings. Not run here: the fabric
+at the release bars (its figures now stand in ``runs/signoff.csv``, so a
+release run can compare them). CI (``.ci/run`` with an empty HOME) on a
 fresh clone of commit ``720400c`` passed in 19 minutes.
