@@ -143,14 +143,14 @@ with the findings that came up on the way.
 No.  Failing case                                        Severity  Fix                                                 Covered by
 ===  ==================================================  ========  ==================================================  =========================================
 C1   T2 had no run: nothing held ``cfg_phase`` for two   Low       The bench's AXI4-Lite master is clocked by the two  ``fabric test=cfg_phase_hold``, fault
-     cycles or more                                                flops of the interface. Holds of 2 to 7 cycles      ``axi_master_one_flop``, runs 048, 049
+     cycles or more                                                flops of the interface. Holds of 2 to 7 cycles      ``axi_master_one_flop``, runs 048 to 050
                                                                    lengthen one cfg_clk cycle and lose or repeat no
                                                                    transfer
 C2   T3: the floorplan check called the 53% target an    Low       The check and the slice layout document take the    ``make slice-floorplan-check``, run 043
      estimate, and the routed 57.1% was not judged                 target at placement, give the later stages beside
                                                                    it, and read the routed reports: no overflow past
                                                                    one track, no routing or electrical violation
-C3   T4: nothing timed shift mode after routing. The     Low       A timing ECO stage of each level times both modes   ``5_2_eco`` reports, runs 048, 049
+C3   T4: nothing timed shift mode after routing. The     Low       A timing ECO stage of each level times both modes   ``5_2_eco`` reports, runs 048 to 050
      routed fabric held -0.9 ps of shift hold at FF                at SS and FF on the routed database and repairs
      in the flow's extraction                                      them. The fabric's took it to +11.2 ps
 C4   The trunk and H-tree reach the slice pins at 268    Low       None. The slices take at most 215.8 ps of their     Specification section 8, run 048

@@ -3,7 +3,7 @@ Chip integration
 =================
 
 The fabric ``lcf_fabric`` is a hard block of 562.68 x 281.34 um on ASAP7,
-signed off at 900 MHz (run 047, with the slice of run 043). A chip carries
+signed off at 900 MHz as release 1.0 (run 050). A chip carries
 four of them. This document states what the chip must provide at the
 block's boundary and what it must check there. Port functions and protocols
 are those of the Holme-LCF interface specification, and reset sequencing is
@@ -16,14 +16,14 @@ cell-delay derate, are estimates.
 
 Signal pins lie on the die edges, supply pins on M9 over the whole die.
 The edges are listed in the table below, with the positions of the final
-DEF of run 044, which run 047 signed off (origin at the southwest corner).
+DEF of run 050 (origin at the southwest corner).
 
 ======  ===============================================  =====  =========  ==========================
 Edge    Pins                                             Count  Layer      Span (um)
 ======  ===============================================  =====  =========  ==========================
 North   Engines 0 to 15, 133 pins each                   2,128  M5         x = 26.17 to 538.14
 South   Engines 16 to 31, 133 pins each                  2,128  M5         x = 26.17 to 538.14
-East    Coprocessor ports 0 to 3, 180 pins each          720    M4, M6     y = 115.15 to 167.29
+East    Coprocessor ports 0 to 3, 180 pins each          720    M4, M6     y = 116.05 to 167.12
 West    AXI4-Lite 106, scan 274, resets 2,               383    M4, M6     y = 101.44 to 179.92
         ``cfg_phase`` 1
 West    ``core_clk``                                     1      M6         y = 5.20
@@ -56,22 +56,22 @@ fabric's GDS. No top wire crosses a slice between a pin and its logic.
 ``core_clk`` enters on the west edge at y = 5.20 um, beside the southwest
 corner, on an M6 pin one track (0.032 um) wide. The fabric builds its own
 tree from that pin to the eight slices and the top's registers. On the
-layouts that run 047 signed off, the registers of both levels arrive 456.6
-to 504.0 ps after the pin at SS (limit 595 ps), with 47.3 ps of skew at SS
-and 66.9 ps at FF (``make own-checks``, run 045).
+released layouts, the registers of both levels arrive 466.0 to 515.8 ps
+after the pin at SS (limit 595 ps), with 49.8 ps of skew at SS and 84.9 ps
+at FF (``make own-checks``, run 050).
 
 Every port delay of the constraints counts from the fabric's mean clock
 arrival at its registers, measured from the ``core_clk`` pin. The chip must
 clock the port registers of the engines, the coprocessors and the AXI4-Lite
 master at that latency after the fabric's pin, within 50 ps. The latencies
-that sign-off measured in run 047 are listed in the table below (ps).
+that sign-off measured in run 050 are listed in the table below (ps).
 
 ==============  =====  ======  ======  ======  ==========
 Clock           Mode   SS      TT      FF      Tolerance
 ==============  =====  ======  ======  ======  ==========
-``core_clk``    func   442.6   348.1   296.2   +/- 50
-``cfg_clk``     func   460.8   343.7   278.3   +/- 50
-``core_clk``    shift  443.6   348.7   296.5   +/- 50
+``core_clk``    func   452.6   357.0   304.5   +/- 50
+``cfg_clk``     func   451.7   336.4   272.1   +/- 50
+``core_clk``    shift  453.6   357.5   304.6   +/- 50
 ==============  =====  ======  ======  ======  ==========
 
 The engines and coprocessors use the ``core_clk`` row, and the AXI4-Lite
@@ -152,9 +152,9 @@ Every port, shift mode    core_clk    10,000      2,000   2,000   0
 The fabric's part of a path is the rest of the period, less 33 ps of setup
 uncertainty, under derates of 5% on cells and nets. Every input is driven
 by ``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF. At these
-budgets run 047 left +16.1 ps of setup at SS at the worst input
-(``eng_req_valid[5]``), +235.9 ps at the worst output (``cop_req_line[76]``)
-and +5.6 ps of hold at FF (``scan_in[22]``). An outside register clocked
+budgets run 050 left +13.6 ps of setup at SS at the worst input
+(``eng_req_valid[5]``), +218.2 ps at the worst output (``cop_req_id[6]``)
+and +7.7 ps of hold at FF (``scan_in[22]``). An outside register clocked
 50 ps late leaves 395 ps for an engine input, so the chip must time every
 interface path with its own clock latencies.
 
@@ -166,7 +166,7 @@ alternating every 4 um (8.0 um pitch per rail), over M8 straps of the same
 width and pitch. M7 straps (0.544 um, 10.8 um pitch per rail) join the
 slices' M6 supply straps. Each rail's bumps are 40 um apart, and the other
 rail's are 20 um off in both directions, so every bump lands on a crossing
-of its own rail's M8 and M9 straps. Sign-off (run 047) fed each rail at 98
+of its own rail's M8 and M9 straps. Sign-off (run 050) fed each rail at 98
 such points, each a 1.6 um square on M9. The table below gives their
 positions (um).
 
@@ -189,13 +189,13 @@ belongs to the chip.
 =====  ======  =======  ===========  ===========  =====================
 Level  Share   At TT    VDD          VSS          Run
 =====  ======  =======  ===========  ===========  =====================
-Slice  1.0%    7.0 mV   0.59%        0.64%        043
-Top    2.0%    14.0 mV  1.31%        1.26%        047
-Sum    3.0%    21.0 mV  1.91%        1.89%        045, ``make own-ir``
+Slice  1.0%    7.0 mV   0.59%        0.64%        050
+Top    2.0%    14.0 mV  1.31%        1.26%        050
+Sum    3.0%    21.0 mV  1.91%        1.89%        050, ``make own-ir``
 =====  ======  =======  ===========  ===========  =====================
 
-Power on the fabric's workload is 308.7 mW at TT (run 047), of which
-304.0 mW is the eight slices at 38.0 mW each (run 043). Each rail therefore
+Power on the fabric's workload is 308.7 mW at TT (run 050), of which
+304.0 mW is the eight slices at 38.0 mW each (run 050). Each rail therefore
 carries 441 mA at 0.70 V, 54.3 mA of it for each slice and 4.5 mA for each
 bump on average. These are estimates, because every SRAM is taken at
 1.5 mW. No other corner was analysed.
@@ -221,9 +221,9 @@ of 487 or 488 flops. The scan flop drives QN only, so 35 chains invert
 (chains 0, 2 and 5, and chain c = 0, 4, 8 or 12 of every slice). Every
 flop shifts on ``core_clk`` at 10 ns (100 MHz), so one load of the longest
 chain takes 606 cycles (6.06 us). The own scan check (``make own-checks``,
-run 045) traced all 136 chains and shifted 49,955 bits through them in 862
-cycles without a mismatch. Shift mode met setup by 7,252 ps at SS and hold
-by 5.9 ps at FF (run 047). In functional mode ``scan_en`` must be held at
+run 050) traced all 136 chains and shifted 49,955 bits through them in 862
+cycles without a mismatch. Shift mode met setup by 7,256 ps at SS and hold
+by 7.8 ps at FF (run 050). In functional mode ``scan_en`` must be held at
 0 and ``scan_mode`` at 0. No constraint set covers capture (``scan_mode``
 at 1 and ``scan_en`` at 0), which was not timed.
 
@@ -251,8 +251,9 @@ SDC, func and shift    yes    yes     one file per corner              ``LEVEL.M
 
 The fabric's GDS holds the slice's layout merged, as the cell ``lcf_slice``
 placed eight times, so it stands alone apart from the SRAMs. The slice's
-Liberty views rest on the SRAMs' typical views and are estimates. Sign-off extracts each level once with one set of RC rules and
-times all three corners with that SPEF, and the hand-off does the same. The
+Liberty views rest on the SRAMs' typical views and are estimates. Sign-off
+extracts each level once with one set of RC rules and times all three
+corners with that SPEF, and the hand-off does the same. The
 fabric's SPEF holds the top's nets only. The kit has no layout for its
 SRAM macros, so they are empty cells in both GDS files, and the chip must
 merge the memories' own layouts. The set holds no abstract or timing view
@@ -266,7 +267,7 @@ fabric's register share. Output paths therefore read 4 to 46 ps less setup
 slack at the fabric (SS, func) than under the project's own constraints,
 and input paths read the same. Reading each SDC back with its netlist,
 SPEF and Liberty gave no warning about a missing object in any of the 12
-files (``make handoff``, on the layouts of runs 043 and 047).
+files (``make handoff``, run 050, on the layouts of release 1.0).
 
 9. Checks at the chip
 =====================

@@ -6,7 +6,7 @@ The line buffer of every slice holds 64 slots of 512 bits (32,768 bits) in
 four ``fakeram7_128x64`` macros. The plan had placed the same bits in two
 ``fakeram_256x64`` macros per line buffer. That macro is withdrawn from the
 kit's usable set, and the flow refuses any design that instantiates it.
-Figures here come from the signed-off slice of run 043. Every timing figure
+Figures here come from the slice of release 1.0 (run 050). Every timing figure
 that rests on the SRAMs' typical-only view is an estimate, because that
 view is used at every corner with a 10% cell-delay derate.
 
@@ -38,7 +38,7 @@ macros in each slice.
 The banks sit flush with the slice's south edge, two each side of the
 centre, with their pins facing the centre where the fill input and the
 lanes lie. A 6.0 um channel between the two banks of a side takes the outer
-bank's pins. The positions in the final DEF of run 043 are listed in the
+bank's pins. The positions in the final DEF of run 050 are listed in the
 table below (slice outline 126.36 x 97.20 um, origin at its southwest
 corner).
 
@@ -101,10 +101,10 @@ is the only logic between the macro and the register.
 
 The worst setup slack from and into each bank at SS is listed in the table
 below. It was timed by ``make report-macro-slack`` (script
-``scripts/macro_slack.tcl``, 2026-12-24) on the signed-off slice database
-of run 043 with that run's SS parasitics and the slice's functional
-constraints, which apply 5% derates to cells and nets and 10% to the SRAMs.
-All four banks are estimates.
+``scripts/macro_slack.tcl``) on the slice database of run 050 with that
+run's SS parasitics and the slice's functional constraints, which apply 5%
+derates to cells and nets and 10% to the SRAMs. The slice of run 043 gave
+the same figures. All four banks are estimates.
 
 ====  ==================  ==================
 Bank  From the bank (ps)  Into the bank (ps)
@@ -121,7 +121,7 @@ and the wire 5.2 ps, against a register setup of 35.8 ps. The path into
 bank 0 runs from lane 3's ``lane_beat[0]`` through the pair's round robin
 and address select to ``addr_in[1]``, arriving at 907.6 ps against a
 required time of 1,214.1 ps (the macro's 50 ps setup is not derated). The
-slice's worst setup path of run 043 (+41.5 ps) lies at an engine input, so
+slice's worst setup path of run 050 (+42.7 ps) lies at an engine input, so
 the memories are not critical.
 
 5. Capacity

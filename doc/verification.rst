@@ -378,5 +378,5 @@ added, are listed below.
    fixed.
 
 10. The cfg_phase_hold run, the exact-latency checks and the two-flop
-    master clock ran at gate level in runs 048 and 049, whose ``gatesim``
+    master clock ran at gate level in runs 048 to 050, whose ``gatesim``
     checks passed every fabric run on the synthesized and final netlists.

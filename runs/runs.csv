@@ -45,3 +45,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
 047-fabric-signoff-pass,2026-12-24,signoff,16.1,0.0,5.6,0,0,36918,4942.6
 048-eco-stage-rebuild,2026-12-24,signoff,13.6,0.0,7.7,0,0,36894,4889.1
 049-closure-signoff,2026-12-24,signoff,13.6,0.0,7.7,0,0,36894,4889.1
+050-release-1-0,2026-12-24,signoff,13.6,0.0,7.7,0,0,36894,4889.1
