@@ -40,25 +40,32 @@ files that the fabric's sign-off read and compared byte for byte, and all
 12 stand-alone SDCs read back with their netlist and SPEF with 0 warnings.
 
 The rebuilt layouts are the same bytes as those of run 049 (slice DEF and
-views, fabric netlist and DEF compared), so every figure repeats, as listed
-in the table below.
+views, fabric netlist and DEF compared), so every figure repeats. The table
+below sets them beside runs 043 (slice) and 047 (fabric), the last runs
+before the timing ECO stage and the new top netlist.
 
-==============================  ==============  ==============
-Figure                          049             050
-==============================  ==============  ==============
-Slice setup, SS                 +42.7 ps        +42.7 ps
-Slice hold, FF                  +7.2 ps         +7.2 ps
-Fabric setup, SS                +13.6 ps        +13.6 ps
-Fabric hold, FF                 +7.7 ps         +7.7 ps
-Flat timing, setup / hold       +13.4 / +7.2    +13.4 / +7.2
-Register skew, SS / FF          49.8 / 84.9 ps  49.8 / 84.9 ps
-Register insertion, SS          466.0-515.8 ps  466.0-515.8 ps
-Summed IR drop, VDD / VSS       1.91 / 1.89%    1.91 / 1.89%
-SLVT share, slice / top         0.5 / 11.6%     0.5 / 11.6%
-Fabric placed cells             36,894          36,894
-Fabric wire length              880,849 um      880,849 um
-Fabric power, TT                308.7 mW        308.7 mW
-==============================  ==============  ==============
+==============================  ==============  ==============  ==============
+Figure                          043 / 047       049             050
+==============================  ==============  ==============  ==============
+Slice setup, SS                 +41.5 ps        +42.7 ps        +42.7 ps
+Slice hold, FF                  +7.2 ps         +7.2 ps         +7.2 ps
+Fabric setup, SS                +16.1 ps        +13.6 ps        +13.6 ps
+Fabric hold, FF                 +5.6 ps         +7.7 ps         +7.7 ps
+Flat timing, setup / hold       +16.6 / +7.2    +13.4 / +7.2    +13.4 / +7.2
+Register skew, SS / FF          47.3 / 66.9 ps  49.8 / 84.9 ps  49.8 / 84.9 ps
+Register insertion, SS          456.6-504.0 ps  466.0-515.8 ps  466.0-515.8 ps
+Summed IR drop, VDD / VSS       1.91 / 1.89%    1.91 / 1.89%    1.91 / 1.89%
+Fabric placed cells             36,918          36,894          36,894
+Fabric wire length              903,807 um      880,849 um      880,849 um
+Fabric power, TT                308.7 mW        308.7 mW        308.7 mW
+==============================  ==============  ==============  ==============
+
+What moved since runs 043 and 047 moved in run 048, and run 048's record
+gives the cause. The slice's one-buffer change in the ECO stage altered its
+SS view, the top's synthesis read that view and gave 72 cells fewer, and
+the top's placement and wires followed, so the wire length fell 2.5% and
+the FF skew rose by 18 ps. Run 049 recorded the new figures, and run 050
+repeated them.
 
 The layout pictures of run 049 therefore show the released layouts. The
 record file was not written again, since the slice's setup slack (+42.7 ps
