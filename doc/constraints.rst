@@ -3,6 +3,8 @@ Constraints
 ===========
 
 The constraints live in ``constraints/``, one file for each level and mode.
+The fabric also has a capture file, read only by the project's flat timing
+check.
 All times are in ps and all capacitances in fF, the units of the ASAP7
 Liberty files.
 
@@ -19,6 +21,10 @@ Mode   ``core_clk``                ``cfg_clk``                  Case analysis
 func   1111                        2222, generated at the mux   ``scan_mode`` = 0 (top), ``scan_en`` = 0
 shift  10000                       none, bypassed to core_clk   ``scan_mode`` = 1, ``scan_en`` = 1
 =====  ==========================  ===========================  ==========================
+
+Scan capture (``lcf_fabric.capture.sdc``) is shift mode with ``scan_en``
+held at 0, so a capture pulse is timed at the shift clock. Sign-off does not
+run it, and the flat timing check times it at SS and FF.
 
 In func mode ``scan_en`` is held at 0, as sign-off holds it. The flow sets
 ``SCAN_EN_FREE``, which leaves ``scan_en`` free with no outside budget, so

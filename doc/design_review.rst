@@ -162,10 +162,11 @@ C5   The latency checks held only the limits, so one     Medium    Lone lookups 
 C6   The fabric bench's beat rate of 0.453 per slice     Low       None. Only two slices stream in that run, and the   Verification section 3
      was not explained                                             crossbar's arbitration costs the rest. The slice's
                                                                    own figure is 0.500
-C7   No constraint set times scan capture                Low       None. Capture takes the functional paths, which     Not covered
-     (``scan_mode`` = 1, ``scan_en`` = 0)                          func mode times at 1.111 ns, but the clock muxes'
-                                                                   bypass under ``scan_mode`` = 1 is timed only with
-                                                                   ``scan_en`` high (shift mode)
+C7   No constraint set times scan capture                Low       A capture SDC holds ``scan_en`` low in the shift    ``make own-flat-timing``, case
+     (``scan_mode`` = 1, ``scan_en`` = 0)                          constraints, and the flat timing check times it at  ``capture_hold_margin``, run 051
+                                                                   SS and FF. It gives shift mode's figures (+7.2 ps
+                                                                   hold at FF). Capture at the functional clock is
+                                                                   not timed
 C8   The stand-alone hand-off SDC states each port's     Low       None. Output paths read 4 to 46 ps less setup       ``make handoff``, integration notes
      outside latency as a number, so the timer loses               slack (fabric, SS). The integration notes say so    section 8
      the clock path shared with the fabric's registers

@@ -224,8 +224,10 @@ chain takes 606 cycles (6.06 us). The own scan check (``make own-checks``,
 run 050) traced all 136 chains and shifted 49,955 bits through them in 862
 cycles without a mismatch. Shift mode met setup by 7,256 ps at SS and hold
 by 7.8 ps at FF (run 050). In functional mode ``scan_en`` must be held at
-0 and ``scan_mode`` at 0. No constraint set covers capture (``scan_mode``
-at 1 and ``scan_en`` at 0), which was not timed.
+0 and ``scan_mode`` at 0. Capture (``scan_mode`` at 1, ``scan_en`` at 0)
+is timed at the shift clock by the project's flat timing check alone, with
++7.2 ps of hold at FF (run 051). Capture at the functional clock is not
+timed.
 
 8. Hand-off views
 =================

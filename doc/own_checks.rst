@@ -5,8 +5,9 @@ Own checks
 The fabric is signed off one level at a time, so the sign-off command sees
 the slice alone and the top with each slice as a timing view. Five checks
 of the project's own cover what falls between the levels or outside the
-command: insertion delay and skew across the hierarchy, flat timing, the
-SLVT share, the summed IR drop and a scan shift through every chain.
+command: insertion delay and skew across the hierarchy, flat timing (scan capture
+included), the SLVT share, the summed IR drop and a scan shift through every
+chain.
 ``make own-checks`` runs all five and fails if any one fails, and
 ``make test-own-checks`` shows each of them failing on a broken input.
 
@@ -70,22 +71,23 @@ Top's mean ahead of a slice's      100
 Top's mean behind a slice's        10
 =================================  ======
 
-On the routed top of run 044 and the slice of run 043, with the
-parasitics that their sign-off runs (045 and 043) extracted, every sink
-meets its limit. Neither SDC sets a clock-path slew limit, so the slew was
-not checked here. The results are given below (ps).
+On the released layouts of both levels, with the parasitics that their
+sign-off runs extracted (run 050), every sink meets its limit. Neither SDC
+sets a clock-path slew limit, so the slew was not checked here. The results
+are given below (ps).
 
 ======  ===================  ==================  ==================  ==========  =================
 Corner  Top ``core_clk``     Top ``cfg_clk``     Slice registers     Skew        Top's mean
 ======  ===================  ==================  ==================  ==========  =================
-SS      456.6 to 499.6       469.4 to 504.0      466.5 to 498.2      47.3        +0.9 to -12.0
-FF      288.8 to 341.5       280.2 to 304.7      322.0 to 347.0      66.9        -11.3 to -22.9
+SS      466.0 to 515.8       467.2 to 491.3      473.3 to 511.8      49.8        +4.8 to -14.9
+FF      292.1 to 361.6       276.7 to 296.9      327.4 to 358.0      84.9        -8.1 to -25.2
 ======  ===================  ==================  ==================  ==========  =================
 
 The last column gives the top's register mean against each slice copy's,
 negative where the top is ahead. The SRAM clock pins lie within the slice
-registers' range at both corners (469.3 to 492.0 ps at SS). Slices 3 and
-7, at the far end of each row, are the latest, 12 ps after the others.
+registers' range at both corners (476.0 to 505.5 ps at SS). Slices 3 and
+7, at the far end of each row, are the latest, 12 to 20 ps after the
+others.
 
 3. Flat timing
 ==============
@@ -95,17 +97,31 @@ and reports the worst setup and hold slack over the flat fabric in each
 mode, setup at SS and hold at SS and FF. The top SDC of each mode is read
 as it stands. The slice SDC's extra derate on its SRAMs (10% early and
 late) is repeated in the session, because the top SDC has no SRAM of its
-own. Any negative slack fails. The results on the same databases as in
-section 2 are given below.
+own. Any negative slack fails.
 
-=====  ======  ===========  ==========
-Mode   Corner  Setup (ps)   Hold (ps)
-=====  ======  ===========  ==========
-func   SS      +16.6        +25.0
-func   FF      not judged   +7.2
-shift  SS      +7208.2      +16.0
-shift  FF      not judged   +7.2
-=====  ======  ===========  ==========
+Sign-off times func and shift only. Scan capture, one shift-clock edge with
+``scan_mode`` at 1 and ``scan_en`` at 0, is timed here alone, from
+``constraints/lcf_fabric.capture.sdc``, which reads the shift constraints
+and holds ``scan_en`` low. The results on the same databases as in section
+2 are given below (capture from run 051, the rest from run 050).
+
+=======  ======  ===========  ==========
+Mode     Corner  Setup (ps)   Hold (ps)
+=======  ======  ===========  ==========
+func     SS      +13.4        +25.0
+func     FF      not judged   +7.2
+shift    SS      +7227.7      +25.0
+shift    FF      not judged   +7.2
+capture  SS      +7227.7      +25.0
+capture  FF      not judged   +7.2
+=======  ======  ===========  ==========
+
+Capture gives the same worst slacks and worst paths as shift mode. The
+timer checks the D and SI arcs of every scan flop and the enable of every
+clock gate whatever ``scan_en`` holds, so holding ``scan_en`` low changes
+only the timing through logic that ``scan_en`` controls. Capture at the
+functional clock is not timed. Through the bypass it would clock the
+configuration registers at 1.111 ns, against the 2.222 ns of ``cfg_clk``.
 
 Every figure passes. Run 036's top had failed here on hold at the engine
 inputs (-27.0 ps at FF) and on the shift paths into the AXI4-Lite
@@ -119,14 +135,14 @@ from the suffix of the cell name, and counts the flat fabric as the top's
 cells plus eight times the slice's. Fill, tap and decap cells and the SRAMs
 are left out. A cell of no known flavour fails the check. SLVT may be at
 most 28% of the cells at each level and over the whole fabric. The shares
-of the final netlists of runs 043 (slice) and 044 (top) are given below.
+of the final netlists of run 050 are given below.
 
 ================  =======  ======  =======
 Level             Cells    SLVT    Share
 ================  =======  ======  =======
-``lcf_slice``     30,315   164     0.5%
-``lcf_fabric``    36,918   3,871   10.5%
-Flat fabric       279,438  5,183   1.9%
+``lcf_slice``     30,314   164     0.5%
+``lcf_fabric``    36,894   4,296   11.6%
+Flat fabric       279,406  5,608   2.0%
 ================  =======  ======  =======
 
 5. Summed IR drop
@@ -149,8 +165,8 @@ VDD     0.593        1.314        1.907
 VSS     0.638        1.255        1.893
 ======  ===========  ===========  =========
 
-The slice's figures are those of run 043's sign-off (38.0 mW), and the
-top's those of run 045's (308.7 mW with the slices). Both rest on the
+The slice's figures are those of run 050's slice sign-off (38.0 mW), and
+the top's those of its fabric sign-off (308.7 mW with the slices). Both rest on the
 SRAMs' assumed 1.5 mW and are estimates. Every limit is met on both rails.
 
 6. Scan shift
@@ -178,8 +194,7 @@ Every bit that comes out within that time must equal the bit driven one
 chain length earlier, inverted where the chain has an odd number of
 inversions (``SDFHx1`` drives QN only). Any mismatch or unknown fails.
 
-On the final netlists of runs 043 (slice) and 044 (top), all 136 chains
-pass. The top chains hold 605 or 606 flops and the slice chains 487 or
+On the final netlists of run 050, all 136 chains pass. The top chains hold 605 or 606 flops and the slice chains 487 or
 488, and 49,955 bits were checked in 862 cycles.
 
 7. Broken inputs
@@ -197,6 +212,7 @@ late_clock           clock tree           200 ps of source latency on core_clk
 late_slices          clock tree           H-tree leaf buffers set to 150 ps
 clock_slew_limit     clock tree           10 ps clock-path slew limit in the SDC
 short_period         flat timing          core_clk period of 400 ps
+capture_hold_margin  flat timing          20 ps hold uncertainty in capture
 missing_spef         flat timing          slice parasitics file missing
 slvt_logic           SLVT share           every slice logic cell moved to SLVT
 missing_netlist      SLVT share           slice netlist missing

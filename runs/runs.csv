@@ -46,3 +46,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
 048-eco-stage-rebuild,2026-12-24,signoff,13.6,0.0,7.7,0,0,36894,4889.1
 049-closure-signoff,2026-12-24,signoff,13.6,0.0,7.7,0,0,36894,4889.1
 050-release-1-0,2026-12-24,signoff,13.6,0.0,7.7,0,0,36894,4889.1
+051-scan-capture-timing,2026-12-24,own-checks,7227.7,0.0,7.2,-,-,36894,4889.1

@@ -19,7 +19,7 @@ foreach side $sides {
     set verdict FAIL
     incr misses
   }
-  note [format "flat timing: %-5s %-2s %-3s worst slack %9.1f ps  %s" $mode $corner $side $slack $verdict]
+  note [format "flat timing: %-7s %-2s %-3s worst slack %9.1f ps  %s" $mode $corner $side $slack $verdict]
 }
 
 # ----------------------------------------------------------------------------

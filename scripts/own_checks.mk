@@ -34,8 +34,9 @@ OWN_TOP_SPEF_FF   ?= $(call signoff_or_estimate,$(OWN_TOP_SIGNOFF),FF,lcf_fabric
 OWN_SLICE_SPEF_SS ?= $(call signoff_or_estimate,$(OWN_SLICE_SIGNOFF),SS,lcf_slice)
 OWN_SLICE_SPEF_FF ?= $(call signoff_or_estimate,$(OWN_SLICE_SIGNOFF),FF,lcf_slice)
 
-OWN_FUNC_SDC  ?= constraints/lcf_fabric.func.sdc
-OWN_SHIFT_SDC ?= constraints/lcf_fabric.shift.sdc
+OWN_FUNC_SDC    ?= constraints/lcf_fabric.func.sdc
+OWN_SHIFT_SDC   ?= constraints/lcf_fabric.shift.sdc
+OWN_CAPTURE_SDC ?= constraints/lcf_fabric.capture.sdc
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -102,8 +103,8 @@ own-clock-tree: $(OWN_SPEFS)
 # ----------------------------------------------------------------------------
 # Flat timing in each mode and corner
 # ----------------------------------------------------------------------------
-# Setup is judged at SS, hold at SS and FF.
-FLAT_RUNS := func:SS:max+min func:FF:min shift:SS:max+min shift:FF:min
+# Setup is judged at SS, hold at SS and FF. Capture is timed here only.
+FLAT_RUNS := func:SS:max+min func:FF:min shift:SS:max+min shift:FF:min capture:SS:max+min capture:FF:min
 
 own-flat-timing: $(OWN_SPEFS)
 	@mkdir -p $(OWN_OUT)/flat_timing
@@ -116,7 +117,7 @@ own-flat-timing: $(OWN_SPEFS)
 	exit $$status
 
 field = $(word $(2),$(subst :, ,$(1)))
-upper = $(if $(filter func,$(1)),FUNC,SHIFT)
+upper = $(if $(filter func,$(1)),FUNC,$(if $(filter shift,$(1)),SHIFT,CAPTURE))
 
 # ----------------------------------------------------------------------------
 # SLVT share
@@ -224,8 +225,10 @@ test-own-checks: $(OWN_SPEFS) $(OWN_DIR)/ir/lcf_slice.rpt $(XPROP_CELLS)
 	@$(BREAK) clock_slew_limit $(OWN_FUNC_SDC) $(OWN_CASE_DIR)/clock_slew_limit.sdc
 	@$(call expect_failure,clock_slew_limit,own-clock-tree OWN_FUNC_SDC=$(OWN_CASE_DIR)/clock_slew_limit.sdc,clock slew: .* FAIL)
 	@$(BREAK) short_period $(OWN_FUNC_SDC) $(OWN_CASE_DIR)/short_period.sdc
-	@$(call expect_failure,short_period,own-flat-timing OWN_FUNC_SDC=$(OWN_CASE_DIR)/short_period.sdc,func  SS max .* FAIL)
+	@$(call expect_failure,short_period,own-flat-timing OWN_FUNC_SDC=$(OWN_CASE_DIR)/short_period.sdc,func    SS max .* FAIL)
 	@$(call expect_failure,missing_spef,own-flat-timing OWN_SLICE_SPEF_SS=$(OWN_CASE_DIR)/none.spef,flat timing: func:SS:max+min did not run)
+	@$(BREAK) capture_hold_margin $(OWN_CAPTURE_SDC) $(OWN_CASE_DIR)/capture_hold_margin.sdc
+	@$(call expect_failure,capture_hold_margin,own-flat-timing OWN_CAPTURE_SDC=$(OWN_CASE_DIR)/capture_hold_margin.sdc,capture FF min .* FAIL)
 	@$(BREAK) slvt_logic $(OWN_SLICE_NETLIST) $(OWN_CASE_DIR)/slvt_logic.v
 	@$(call expect_failure,slvt_logic,own-slvt OWN_SLICE_NETLIST=$(OWN_CASE_DIR)/slvt_logic.v,lcf_slice .* FAIL)
 	@$(call expect_failure,missing_netlist,own-slvt OWN_SLICE_NETLIST=$(OWN_CASE_DIR)/none.v,SLVT share: FAIL)

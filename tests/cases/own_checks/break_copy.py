@@ -37,6 +37,12 @@ def short_period(text):
     return changed
 
 
+def capture_hold_margin(text):
+    # A hold uncertainty of 20 ps, 12 ps over the specification's, eats the
+    # capture paths' margin at FF.
+    return text + "\nset_clock_uncertainty -hold 20 [get_clocks core_clk]\n"
+
+
 def slvt_logic(text):
     # Every logic cell of the slice moves to SLVT.
     changed, count = LOGIC.subn(r"\1_ASAP7_75t_SL ", text)
@@ -64,7 +70,8 @@ def ir_tripled(text):
 
 
 CASES = {function.__name__: function for function in
-         (late_clock, late_slices, clock_slew_limit, short_period, slvt_logic, scan_enable_low, ir_tripled)}
+         (late_clock, late_slices, clock_slew_limit, short_period, capture_hold_margin, slvt_logic,
+          scan_enable_low, ir_tripled)}
 
 if __name__ == "__main__":
     if len(sys.argv) != 4 or sys.argv[1] not in CASES:
