@@ -19,7 +19,7 @@ REV2_PATCHES  := $(sort $(wildcard eco/*.patch))
 REV2_COPIED   := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv model/*.sv))
 REV2_RTL      := $(addprefix $(REV2_SRC)/,$(FABRIC_RTL))
 RELEASED_DIR  := $(FABRIC_DIR)
-REV2_FLOW     := $(addprefix $(FABRIC_FLOW)/,settings.tcl rev2_eco.tcl)
+REV2_FLOW     := $(addprefix $(FABRIC_FLOW)/,settings.tcl rev2_eco.tcl rev2_route.tcl)
 
 # A leave-out list names patches that a build skips, for the planted faults.
 REV2_LEAVE_OUT ?=
@@ -88,6 +88,9 @@ REV2_ENV = $(FABRIC_ENV) RESULTS=$(REV2_DIR) REPORTS=$(REV2_REPORTS) CORNERS='sl
 $(REV2_STAMPS)/edit.sha: $(REV2_PATCH) FORCE
 	$(call content_stamp,$(REV2_PATCH) $(RELEASED_DIR)/6_final.odb $(FABRIC_SDC) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/rev2_eco.tcl $(PNR_HOOKS),$(REV2_ENV))
 
+$(REV2_STAMPS)/route.sha: $(REV2_DIR)/5_1_edit.odb FORCE
+	$(call content_stamp,$< $(REV2_DIR)/rev2_touched_nets.txt $(REV2_DIR)/rev2_added_cells.txt $(FABRIC_SDC) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/rev2_route.tcl $(PNR_HOOKS),$(REV2_ENV))
+
 $(REV2_STAMPS)/eco.sha: $(REV2_DIR)/5_route.odb FORCE
 	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_SHIFT_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/eco.tcl $(PNR_HOOKS),$(REV2_ENV))
 
@@ -100,13 +103,23 @@ $(REV2_STAMPS)/final.sha: $(REV2_DIR)/5_3_refill.odb FORCE
 $(REV2_STAMPS)/gds.sha: $(REV2_DIR)/6_final.def FORCE
 	$(call content_stamp,$< $(GDS_SCRIPT) $(GDS_CELLS) $(SLICE_GDS) $(SLICE_ROUTE_LEF),$(GDS_LEFS) $(GDS_ALLOW_EMPTY))
 
-# Netlist edit, placement of the new cells and routing of the touched nets
-$(REV2_DIR)/5_route.odb: $(REV2_STAMPS)/edit.sha
+# Netlist edit, placement of the new cells and global routing of the
+# touched nets
+$(REV2_DIR)/5_1_edit.odb: $(REV2_STAMPS)/edit.sha
 	@mkdir -p $(REV2_LOGS) $(REV2_REPORTS)
 	@echo "netlist edit: $(FABRIC) revision 2, log $(REV2_LOGS)/5_rev2_edit.log"
 	@$(REV2_ENV) ECO_PATCH=$(REV2_PATCH) INPUT_DB=$(RELEASED_DIR)/6_final.odb \
 	  $(call run_pnr,$(FABRIC_FLOW)/rev2_eco.tcl,$(REV2_LOGS)/5_rev2_edit.log)
 	@head -1 $(REV2_REPORTS)/rev2_edit_changes.rpt
+
+$(REV2_DIR)/rev2_touched_nets.txt $(REV2_DIR)/rev2_added_cells.txt: $(REV2_DIR)/5_1_edit.odb ;
+
+# Detailed routing of the touched nets, with their neighbours held
+$(REV2_DIR)/5_route.odb: $(REV2_STAMPS)/route.sha
+	@echo "detailed routing: $(FABRIC) revision 2, log $(REV2_LOGS)/5_rev2_route.log"
+	@$(REV2_ENV) INPUT_DB=$(REV2_DIR)/5_1_edit.odb \
+	  $(call run_pnr,$(FABRIC_FLOW)/rev2_route.tcl,$(REV2_LOGS)/5_rev2_route.log)
+	@grep '^rev2: routing round' $(REV2_LOGS)/5_rev2_route.log
 
 # The release's timing ECO, in both modes at both corners
 $(REV2_DIR)/5_2_eco.odb: $(REV2_STAMPS)/eco.sha

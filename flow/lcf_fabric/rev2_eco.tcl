@@ -276,11 +276,10 @@ dict for {name status} $released_status {
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Routing of the touched nets
+# Global routing of the touched nets
 # ----------------------------------------------------------------------------
-# The wires of every net whose pins changed are destroyed. The router then
-# routes those nets and rips up neighbours where it must, which the change
-# report lists.
+# The wires of every net whose pins changed are destroyed, and those nets get
+# new guides. Detailed routing is the next stage.
 set rerouted {}
 foreach name [lsort -unique $eco::touched] {
   set net [$block findNet $name]
@@ -293,22 +292,14 @@ foreach name [lsort -unique $eco::touched] {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/rev2_congestion.rpt
-detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
-  -output_drc $reports/rev2_route_drc.rpt -verbose 1
-pnr_hooks::check_routes $reports/rev2_route_check.rpt
-set report [open $reports/rev2_route_check.rpt]
-set violations [regexp -all -line {^violation type} [read $report]]
-close $report
-if {$violations > 0} {
-  error "rev2: $violations routing violations, see $reports/rev2_route_check.rpt"
-}
-check_antennas -report_file $reports/rev2_antenna.rpt
 
-set touched_file [open $reports/rev2_touched_nets.txt w]
+set touched_file [open $::env(RESULTS)/rev2_touched_nets.txt w]
 puts $touched_file [join $rerouted \n]
 close $touched_file
+set added_file [open $::env(RESULTS)/rev2_added_cells.txt w]
+puts $added_file [join $eco::added \n]
+close $added_file
 lcf::write_changes $released_cells [rev2_snapshot] $reports/rev2_edit_changes.rpt
-puts "rev2: [llength $eco::added] cells added, [llength $rerouted] nets rerouted"
+puts "rev2: [llength $eco::added] cells added, [llength $rerouted] nets to route"
 
-write_db  $::env(RESULTS)/5_route.odb
-write_def $::env(RESULTS)/5_route.def
+write_db $::env(RESULTS)/5_1_edit.odb
