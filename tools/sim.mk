@@ -3,7 +3,7 @@
 # Four-state reset check of the fabric's control outputs
 # ============================================================================
 
-.PHONY: xprop test-xprop
+.PHONY: xprop test-xprop xprop-rev2 test-xprop-rev2
 
 XPROP_DIR     := build/xprop
 XPROP_TB      := tests/xprop/lcf_fabric_xprop_tb.sv
@@ -13,7 +13,8 @@ XPROP_THREADS := 4
 
 # The RTL by default. A netlist run names the netlists here, after the
 # package, which the testbench imports: XPROP_DESIGN='rtl/lcf_pkg.sv top.v slice.v'
-XPROP_DESIGN  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lcf_fabric.json"))["files"]))')
+XPROP_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lcf_fabric.json"))["files"]))')
+XPROP_DESIGN  ?= $(XPROP_RTL)
 XPROP_MODELS  := tb/models/fakeram7_64x28.sv tb/models/fakeram7_128x64.sv
 
 # ----------------------------------------------------------------------------
@@ -42,9 +43,10 @@ $(XPROP_DIR)/cells/cells_slvt.v: $(XPROP_LOGIC_CELLS) tools/sim.mk
 # Run
 # ----------------------------------------------------------------------------
 # Specify blocks are off, so cells switch at once and only values are judged.
-# $(1) run folder, $(2) design files; leaves the exit code in $$status
+# $(1) run folder, $(2) design files, $(3) testbench if not the released
+# one; leaves the exit code in $$status
 xprop_run = mkdir -p $(1) && \
-  printf '%s\n' $(XPROP_CELLS) $(XPROP_MODELS) $(2) $(XPROP_TB) > $(1)/files.f && \
+  printf '%s\n' $(XPROP_CELLS) $(XPROP_MODELS) $(2) $(or $(3),$(XPROP_TB)) > $(1)/files.f && \
   status=0; $(call run_sim,$(1)/files.f,$(XPROP_TOP),$(XPROP_SEED)) -nospecify \
     --threads $(XPROP_THREADS) --build-threads $(XPROP_THREADS) > $(1)/sim.log 2>&1 || status=$$?; \
   grep -E '^xprop: [0-9]+ core cycles' $(1)/sim.log; \
@@ -73,4 +75,35 @@ test-xprop: $(XPROP_CELLS)
 	  echo "xprop case dropped_reset: failed, as it must"; \
 	else \
 	  echo "xprop case dropped_reset: exit $$status without the check's failure, but must fail on it"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Revision 2
+# ----------------------------------------------------------------------------
+# The patched RTL with the patched testbench, both from the revision 2 copy
+XPROP_REV2_DIR     := $(XPROP_DIR)/rev2
+XPROP_REV2_DESIGN   = $(addprefix $(REV2_SRC)/,$(XPROP_RTL))
+XPROP_REV2_TB       = $(REV2_SRC)/$(XPROP_TB)
+
+xprop-rev2: $(XPROP_CELLS) rev2-sources
+	@echo "xprop: $(XPROP_TOP) on $(words $(XPROP_REV2_DESIGN)) revision 2 design files"
+	@$(call xprop_run,$(XPROP_REV2_DIR),$(XPROP_REV2_DESIGN),$(XPROP_REV2_TB)); \
+	grep -q '^xprop: PASS' $(XPROP_REV2_DIR)/sim.log && test $$status -eq 0
+
+# A copy of the revision 2 RTL loses the reset of the read response code, so
+# axi_rresp is unknown until the first read. Only the every-cycle monitor
+# sees this, and the run must fail on its message for axi_rresp.
+XPROP_REV2_CASE_DIR := $(XPROP_DIR)/rev2_dropped_reset
+
+test-xprop-rev2: $(XPROP_CELLS) rev2-sources
+	@rm -rf $(XPROP_REV2_CASE_DIR) && mkdir -p $(XPROP_REV2_CASE_DIR)/rtl
+	@cp $(XPROP_REV2_DESIGN) $(XPROP_REV2_CASE_DIR)/rtl/
+	@python3 tests/cases/xprop/drop_reset.py $(REV2_SRC)/rtl/axi_regs.sv $(XPROP_REV2_CASE_DIR)/rtl/axi_regs.sv read_error
+	@$(call xprop_run,$(XPROP_REV2_CASE_DIR),$(addprefix $(XPROP_REV2_CASE_DIR)/,$(XPROP_RTL)),$(XPROP_REV2_TB)); \
+	if [ $$status -ne 0 ] && grep -q 'xprop: FAIL' $(XPROP_REV2_CASE_DIR)/sim.log && \
+	   grep -q 'xprop: axi_rresp bit' $(XPROP_REV2_CASE_DIR)/sim.log; then \
+	  grep -m3 -h 'xprop: axi_rresp bit' $(XPROP_REV2_CASE_DIR)/sim.log; \
+	  echo "xprop case rev2_dropped_reset: failed, as it must"; \
+	else \
+	  echo "xprop case rev2_dropped_reset: exit $$status without the check's failure on axi_rresp, but must fail on it"; exit 1; \
 	fi
