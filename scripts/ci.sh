@@ -36,9 +36,11 @@ step fabric_function signoff run signoff/lcf_fabric.toml --only lock,design,benc
 step rev2_sources    make rev2-sources
 step rev2_function   signoff run signoff/lcf_fabric_rev2.toml --only lock,design,bench --out build/ci/signoff_rev2_function -j 8
 
-# Four-state start-up of the fabric, and its bad case
+# Four-state start-up of the fabric, and its bad case, in both revisions
 step xprop           make xprop
 step xprop_fault     make test-xprop
+step xprop_rev2      make xprop-rev2
+step xprop_rev2_case make test-xprop-rev2
 
 # Slice flow through global placement, its checks and their bad cases
 step slice_place     make ci-slice
