@@ -33,9 +33,26 @@ set before_cells [lcf::cell_snapshot]
 # ----------------------------------------------------------------------------
 # The engine nets stay as placed (dont_touch), so hold at the slices'
 # engine pins is the slices' own and this repair leaves it alone.
-unset_dont_use [get_lib_cells $HOLD_DELAY_CELLS]
-pnr_hooks::repair_routed $rules 10 5 [expr {[lcf::limit_violations] > 0}]
-set_dont_use [get_lib_cells $HOLD_DELAY_CELLS]
+#
+# A database that meets both margins in every scene is not routed again,
+# because the routed repair reroutes nets with a non-default rule near their
+# pins even when it changes no cell (44 nets of revision 2, run 056).
+set setup_margin 10
+set hold_margin  5
+set margins_met [expr {[lcf::limit_violations] == 0}]
+foreach scene $scenes {
+  if {[worst_slack -max -scene $scene] < $setup_margin || [worst_slack -min -scene $scene] < $hold_margin} {
+    set margins_met 0
+  }
+}
+
+if {$margins_met} {
+  puts "timing ECO: every scene meets both margins, nothing to repair"
+} else {
+  unset_dont_use [get_lib_cells $HOLD_DELAY_CELLS]
+  pnr_hooks::repair_routed $rules $setup_margin $hold_margin [expr {[lcf::limit_violations] > 0}]
+  set_dont_use [get_lib_cells $HOLD_DELAY_CELLS]
+}
 check_placement -verbose
 check_antennas -report_file $reports/5_2_eco_antenna.rpt
 
