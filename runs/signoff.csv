@@ -37,6 +37,7 @@ lcf_fabric_rev2,period_ns,1.111
 lcf_fabric_rev2,power_mw,308.689
 lcf_fabric_rev2,setup_slack_ns,0.012411
 lcf_fabric_rev2,synth_cells,18518
+lcf_fabric_rev2,timed_endpoints,31238
 lcf_fabric_rev2,wire_length_um,881781
 lcf_slice,bench_beat_rate,0.5
 lcf_slice,bench_burst_result_rate,4
