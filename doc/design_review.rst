@@ -181,8 +181,8 @@ concrete cases at each boundary of the map, accesses that meet, resets with
 a response outstanding, scan and the clock tree. The review found the map
 complete at every boundary it worked (0x000 to 0x00C, 0x010, 0x0FC, 0x100,
 0x114 to 0x120, 0x1F4 to 0x1FC, 0x200, 0xFFC), and the AXI4-Lite output
-paths about 1 ns inside their budget. Its findings, and one that the first
-revision 2 sign-off run added, are listed in the table below.
+paths about 1 ns inside their budget. Its findings, and two that revision 2
+sign-off runs added, are listed in the table below.
 
 ===  ==================================================  ========  ==================================================  =========================================
 No.  Failing case                                        Severity  Fix                                                 Covered by
@@ -195,13 +195,13 @@ E2   Refilling every filler on the die would count       High      Released fill
      thousands of cells against the goals, and a                   back by name unless a new cell covers them (105
      resized cell cannot move with its neighbours                  are). The comparison does not count fill. No
      locked                                                        cell was resized
-E3   ``read_error`` on the gated read clock, without     Medium    ``read_error`` moved to cfg_clk with an enable and  ``fabric test=axi_map``, run 054
-     reset, leaves ``axi_rresp[1]`` unknown after                  a cfg reset, as ``write_error``. Both codes read
+E3   ``read_error`` on the gated read clock, without     Medium    ``read_error`` moved to cfg_clk with an enable and  ``fabric test=axi_map``, run 054,
+     reset, leaves ``axi_rresp[1]`` unknown after                  a cfg reset, as ``write_error``. Both codes read    ``make xprop-rev2``
      reset until the first read                                    OKAY after reset (interface section 5.2)
 E4   A new write accepted while a SLVERR response        Medium    None needed in the design: a write or read is       ``fabric test=axi_map`` and its hold
-     waits could change ``axi_bresp`` before it is                 issued only once the previous response is taken.   monitor in every run, run 054
-     taken                                                         The interface (section 4.3) now says that the next
-                                                                   address is accepted and the access waits
+     waits could change ``axi_bresp`` before it is                 issued only once the previous response is           monitor in every run, run 054
+     taken                                                         taken. The interface (section 4.3) now says that
+                                                                   the next address is accepted and the access waits
 E5   A fault that leaves the ID patch out of the         Medium    The fault builds only the ECO database without the  Fault ``id_revision_left_out``, run 054
      sources would take it out of the synthesis that               patch. The synthesis that equivalence compares
      equivalence compares with too                                 with keeps every patch
@@ -226,4 +226,8 @@ E11  The first revision 2 layout removed the drivers of  High      Released gate
      two released nets that copied gates read: two                 kept. The patch then removes 8 gates, not 59        and run 053
      inputs were undriven and ``axi_rdata[1:0]`` failed
      equivalence and every gate-level run
+E12  Routing the 73 touched nets rerouted 712 released   Medium    Released nets near the edit are held as special     Goal ``nets_rerouted``, runs 054
+     neighbours (785 in all, goal 400), and the timing             nets while the router runs, except those over a     (failed), 056 and 058
+     ECO with nothing to repair rerouted 44 more                   new cell. The timing ECO skips its routed repair
+                                                                   when every scene meets both margins
 ===  ==================================================  ========  ==================================================  =========================================

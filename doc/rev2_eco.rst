@@ -11,7 +11,7 @@ Holme-LCF interface, sections 5.1 and 5.2. The slice is not touched.
 The change is made as a functional ECO on the routed and signed-off database
 of release 1.0. The released RTL, testbench and scripts stay as they are, so
 make still rebuilds release 1.0 byte for byte, and revision 2 is built on top
-of it. Figures in this document come from the layout of run 054 (release
+of it. Figures in this document come from the layout of run 058 (release
 1.1), unless a run is named.
 
 1. Sources
@@ -30,6 +30,8 @@ Patch                         Change
 ``02_id_revision.patch``      ID value ``0x4C434602``
 ``03_bench.patch``            Fabric testbench: ID value, revision 2
                               responses in every run, new run ``axi_map``
+``04_xprop.patch``            Four-state check: ID value, both response codes
+                              watched on every cycle, six unmapped words
 ============================  ===============================================
 
 2. Gate change
@@ -113,21 +115,40 @@ registers grown by 10 um and cut at the core (1.08 to 52.88 um in x and
 new gate at the centre of the pins it connects to, so that their wires stay
 short. The script fails if a cell lands outside the window.
 
-Global routing runs incrementally. The wires of the 73 nets whose pins
-changed are destroyed, and the detailed router routes them. It also rips up
-and reroutes released neighbours to clear its violations, so 785 nets are
-rerouted in all (section 5). The stage fails on any violation left in the
-router's check.
+Global routing runs incrementally in the same stage. The wires of the 73
+nets whose pins changed are destroyed there, and those nets get new guides
+(``5_1_edit.odb``).
+
+Detailed routing is a stage of its own (``flow/lcf_fabric/rev2_route.tcl``).
+Left to itself, the router rips up and reroutes released neighbours of the
+touched nets to clear the violations of their first routes (785 nets in all
+in run 054). The stage therefore holds the neighbours. Every released net
+with a wire inside the bounding box of the touched nets' cells and ports,
+grown by 10 um, is made a special net while the router runs, with its
+shapes copied as special wires, so the router treats it as fixed metal. A
+net with a shape on M1 to M3 over a new cell is left free, because fixed
+metal there shuts in the new cell's pins. The router then routes the touched
+nets. A held net that a violation names would be freed for a further round,
+up to four. Afterwards every held net gets its own wire back, and the stage
+fails on any violation left in the router's check.
+
+In run 058, 15,000 released nets were held and 92 left free over the new
+cells, and the first round ended with no violation. The router rerouted the
+51 nets with changed pins and 57 of the free ones.
 
 3.3 Timing ECO, fill and GDS
 ----------------------------
 
-The routed timing ECO of release 1.0 then runs unchanged on the extracted
-database, in both modes at both corners, with the same margins. On the
-revision 2 database it found nothing to repair. The released fillers are put
-back by name where no new cell covers them (105 are covered), the gaps are
-filled with new fillers, and the GDS is merged with the slice's released
-GDS.
+The routed timing ECO of release 1.0 then runs on the extracted database,
+in both modes at both corners, with the same margins (10 ps of setup and
+5 ps of hold). On the revision 2 database every scene meets both margins
+before repair (setup +18.1 ps at SS, hold +11.7 ps at FF), so nothing is
+repaired and nothing is routed again. The routed repair, run with nothing to
+repair, rerouted 44 nets with a non-default rule in run 056, nearly all
+clock nets, whose wires near their pins it rewrites at the default width.
+The released fillers are put back by name where no new cell covers them
+(105 are covered), the gaps are filled with new fillers, and the GDS is
+merged with the slice's released GDS.
 
 ``scripts/eco_report.py`` compares the two final DEFs and lists every cell
 added, removed, resized and moved and every net rerouted
@@ -164,28 +185,30 @@ The slice's views that revision 2 reads are the released files.
 
 The goals of the revision 2 sign-off were set from the netlist patch before
 its first run and are not loosened. They are listed in the table below with
-the figures of run 054.
+the figures of runs 054, 056 and 058.
 
-==================  =====  ======  ==============================================
-Figure              Bound  Run 054 Basis
-==================  =====  ======  ==============================================
-cells_added         400    23      23 cells, and about 300 smaller fillers in
-                                   case the comparison counted fill
-cells_removed       200    8       8 gates, and about 110 fillers
-cells_resized       10     0       Drivers that the new loads might need
-cells_moved         0      0       Released cells are locked
-nets_rerouted       400    785     The 282 nets that the first patch touched,
-                                   and neighbours
-==================  =====  ======  ==============================================
+==================  =====  =======  =======  =======  =====================================
+Figure              Bound  Run 054  Run 056  Run 058  Basis
+==================  =====  =======  =======  =======  =====================================
+cells_added         400    23       23       23       23 cells, and about 300 smaller
+                                                      fillers in case the comparison
+                                                      counted fill
+cells_removed       200    8        8        8        8 gates, and about 110 fillers
+cells_resized       10     0        0        0        Drivers that the new loads might need
+cells_moved         0      0        0        0        Released cells are locked
+nets_rerouted       400    785      173      131      The 282 nets that the first patch
+                                                      touched, and neighbours
+==================  =====  =======  =======  =======  =====================================
 
-``nets_rerouted`` is missed. The router reroutes 712 released nets whose
-pins did not change, to clear the violations that the first routes of the 73
-touched nets make. Three other ways were tried in run 053: leaving the wires
-of the touched nets to the incremental global route (788 nets), holding the
-released nets near the touched ones as special nets while the router runs
-(456 nets, but 28 violations left), and freeing the held nets near each
-violation (1,257 nets) or near every pin of a touched net (1,026 nets). The
-miss stands in the sign-off's open items, and revision 2 is not signed off.
+Run 054 missed ``nets_rerouted``. The router rerouted 712 released nets
+whose pins did not change, to clear the violations that the first routes of
+the 73 touched nets made. Run 053 tried four other ways without reaching
+the goal with no violation left. Holding every
+neighbour as a special net except those over a new cell (section 3.2) took
+the figure to 173 in run 056, and skipping the routed repair when there is
+nothing to repair (section 3.3) to 131 in run 058. The sign-off comparison
+counts about 20 nets more than the change report, which gives 763, 152 and
+108 for the three runs.
 
 6. Verification
 ===============
@@ -201,6 +224,18 @@ unmapped address in one cycle, partial writes, held responses with the next
 address accepted meanwhile, accesses inside a core reset, and a cfg reset
 with both responses waiting. Run against the revision 1 RTL it fails (205
 failures, the first an unmapped write answered OKAY).
+
+The four-state check runs on the patched RTL with the patched check
+(``make xprop-rev2``). It watches ``axi_bresp`` and ``axi_rresp`` on every
+cycle after reset beside the other control outputs, and writes and reads six
+unmapped words (``0x118`` and ``0x11C`` of the first and the last slice,
+``0x200`` and ``0xFFC``), each of which must answer SLVERR with read data 0,
+while every mapped access must answer OKAY. Its bad case
+(``make test-xprop-rev2``) removes the reset of ``read_error`` and must fail
+on ``axi_rresp``. That register is unknown for only four checked cycles
+there, until the first read loads it. A write that gets no answer fails the
+run through the simulator's error status but is not counted in the check's
+own summary line.
 
 The planted fault ``id_revision_left_out`` builds the ECO database without
 the ID patch, on the same released database, and equivalence must fail on

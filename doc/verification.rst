@@ -421,4 +421,12 @@ in all on a loaded machine, against the 40 s that the sign-off command
 advises, and 35.1 s alone (``axi_map`` 4.0 s). A cfg reset that fails to
 clear ``axi_bvalid`` or ``axi_rvalid`` is not seen by ``axi_map``, because
 the port closes before the reset and the change cannot reach the ports.
-Addresses above 0x200 are sampled, not swept.
+Addresses above 0x200 are sampled, not swept. Run 058 gave the same item
+counts in the release 1.1 sign-off (13, 20, 3 and 2, with 37.1 s of RTL
+simulation).
+
+The four-state check runs on revision 2 as well (``make xprop-rev2``, with
+``eco/04_xprop.patch``), and it passed in CI on commit ``6a6a69e``. It reads
+58 words, six of them unmapped, and found no unknown control output and no
+wrong response code. Its bad case, without
+the reset of ``read_error``, fails on ``axi_rresp`` in four checked cycles.

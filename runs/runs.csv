@@ -51,3 +51,6 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
 053-rev2-routing,2026-12-24,route,18.2,0.0,11.7,0,0,36909,-
 054-release-1-1,2026-12-24,signoff,12.4,0.0,7.7,0,0,36909,4891.2
 055-rev2-record,2026-12-24,signoff,12.4,0.0,7.7,0,0,36909,4891.2
+056-rev2-held-routing,2026-12-25,signoff,12.5,0.0,7.4,0,0,36909,4891.2
+057-rev2-record-endpoints,2026-12-25,signoff,-,-,-,-,-,36909,-
+058-release-1-1,2026-12-25,signoff,13.4,0.0,7.0,0,0,36909,4891.2
