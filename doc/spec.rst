@@ -626,3 +626,165 @@ the write response code while ``axi_bvalid`` is high. Both are cleared by a
 cfg reset and are scan flops in one of the top's own chains.
 Revision 2 is built as a functional ECO on the routed database of revision 1,
 as the Holme-LCF revision 2 functional ECO document describes.
+
+13. Compact derivative
+======================
+
+The compact derivative (level ``lcf_fabric_compact``) packs the fabric into a
+smaller 2:1 die so that four fabrics use less of the chip. It has the
+function of revision 2, the released slice without change, and a top laid
+out again for the new outline. The top module (``lcf_fabric``), its ports,
+clocks, modes, resets and port prefixes are the fabric's. Releases 1.0 and
+1.1 are unchanged and are still built from the same sources.
+
+Every limit of the fabric holds for the derivative unchanged. Only the
+outline, the band's register regions, the clock trunk's inset and the supply
+bumps differ, and they are derived below.
+
+13.1 Outline
+------------
+
+The die follows from the slice as in section 7.2, with 6.0 um channels and
+row ends, as derived in the table below.
+
+=======================  ==================================  ==========
+Item                     Derivation                          Value (um)
+=======================  ==================================  ==========
+Row width, minimum       4 x 126.36 + 3 x 6.0 + 2 x 6.0      535.44
+Die height               535.44 / 2, rounded up to 0.54      267.84
+Die width                2 x 267.84                          535.68
+Channel between slices   set                                 6.0
+Row-end gap              (535.68 - 505.44 - 18.0) / 2        6.12
+Slice to die edge        as in section 7.2                   4.20
+Band height              267.84 - 2 x (97.20 + 4.20)         65.04
+Die area                 535.68 x 267.84                     143,477 um2
+=======================  ==================================  ==========
+
+The channels and row ends, not the band, bound the shrink. A row end holds
+the core margin (1.08 um), rows, and the slice's halo (2.0 um). The first
+clock trunk buffer (``BUFx16f``, 1.188 um) and an end cap at each end of the
+row segment (0.108 um each) must fit in its rows, so the row end must be at
+least 1.08 + 1.404 + 2.0 = 4.48 um, before the 0.192 um snap of the slice. A 6.0 um row end keeps about 3.0 um
+of rows and a 4.0 um one about 0.9 um, which cannot hold the buffer. The
+engine edges stay 4.2 um inside the die edge, which keeps the four rows of
+engine port buffers (four rows of 0.27 um between the core margin and the
+halo).
+
+The outline is fixed from a trial placement and global route of the band at
+6.0 um, and it is accepted only with no global-route overflow in the band's
+west 140 um. A narrower outline may replace it where it routes and keeps the
+margins of section 13.6.
+
+13.2 Band floorplan
+-------------------
+
+The band is 65.04 um high, and 61.04 um remain for rows between the slices'
+halos. Its register regions are listed in the table below against release
+1.0.
+
+========================  =====================  =====================
+Region                    Release 1.0 (um)       Derivative (um)
+========================  =====================  =====================
+West block                45.0 x 74.5            45.0 x 61.0
+East block                45.0 x 74.5            45.0 x 61.0
+Slice strip, inner slice  126.4 x 14.0           126.4 x 7.0
+Slice strip, end slice    92.6 x 14.0            86.4 x 7.0
+Band middle between       46.5                   47.0
+the strips
+========================  =====================  =====================
+
+A slice strip holds that slice's response mux and request skid registers
+(214 registers in release 1.0, about 78 um2 of scan flops, or 9% of an inner
+7.0 um strip and 13% of an end strip, which the west or east block cuts
+short). Halving the strips keeps
+the middle of the band as high as in release 1.0, where the event counters'
+adders and the read mux stand just east of the west block. With 14 um
+strips the middle would fall to 33.0 um, and the same logic would stand 1.4
+times as dense in a part of the band that routed only with one site of
+padding in release 1.0.
+
+The row ends keep their soft placement blockages. The channels (2.0 um of
+rows between two halos) hold taps only.
+
+13.3 Pins
+---------
+
+The pins by edge are listed in the table below. The engine pins keep the
+slice pin's x, so the north and south edges keep the slice's pitch. The band
+pins stay inside the band's height on M4 and M6, at two tracks apart at
+least.
+
+======  ================================  =====  ======================  =========
+Edge    Pins                              Count  Span (um)               Pitch
+======  ================================  =====  ======================  =========
+North   Engines 0 to 15 (133 each)        2,128  over slices 0 to 3      0.238
+South   Engines 16 to 31                  2,128  over slices 4 to 7      0.238
+East    Coprocessor ports (180 each)      720    band, 65.04, 2 layers   0.181
+West    AXI4-Lite, scan, resets,          383    band, 65.04, 2 layers   0.340
+        ``cfg_phase``
+Corner  ``core_clk``                      1      southwest, M6
+======  ================================  =====  ======================  =========
+
+Two tracks on M4 (0.096 um) and on M6 (0.128 um) give 677 and 508 places
+over 65.04 um, so the east edge uses about 61% of them.
+
+13.4 Clock
+----------
+
+The trunk runs as in section 8, from the pin at the southwest corner up the
+west row end to the middle of the band, along the band to the die centre,
+then through the H-tree to the slice pins. Its lengths are listed in the
+table below at the planned outline.
+
+===========================  ============  ==========  ==========
+Segment                      Release 1.0   Derivative  Change
+===========================  ============  ==========  ==========
+Pin to the band's middle     135.5 um      128.7 um    -6.8 um
+Along the band to centre     277.1 um      266.1 um    -11.0 um
+Centre to branch point       137.9 um      132.4 um    -5.5 um
+Branch point to column       68.9 um       66.2 um     -2.7 um
+Column buffer to slice pin   39.3 um       32.5 um     -6.8 um
+===========================  ============  ==========  ==========
+
+The slice pins therefore see about 33 um less M7 wire, about 14 ps at SS.
+The top's register taps and the divide flop's tap are balanced again by the
+clock-tree stage against the new slice pin arrival plus the slice's own
+insertion from its view, as for the fabric.
+
+The trunk's inset from the pin falls from 4.0 to 1.5 um. At 4.0 um the
+first trunk buffer would stand at x = 4.25 um, inside slice 4's halo (4.14
+to 6.14 um); at 1.5 um it stands at 1.75 to 2.94 um, in the row end's rows.
+
+The extremes of the register skew at FF lie at the cfg_clk registers behind
+the divide flop's tap and at the top's own core_clk registers, not at the
+slices (86 ps against 100 ps in revision 2), so they are named in each
+record of the derivative.
+
+13.5 Supply bumps and IR drop
+-----------------------------
+
+The bumps keep the rule of section 9: each rail's bumps 40 um apart, the
+VDD bumps at (31.08 + 40i, 31.08 + 40j) um and the VSS bumps at
+(11.08 + 40i, 11.08 + 40j) um, every one inside the die. The derivative has
+78 VDD bumps (13 x 6) and 98 VSS bumps (14 x 7), against 98 of each on the
+release die. Each still lands on a crossing of its own rail's M8 and M9
+straps, since the grid keeps its origin at the core margin.
+
+The IR-drop shares are those of section 9 (1.0% in a slice, 2.0% in the
+top). The top's drop is expected between 1.6% and 1.8%, up from 1.3%,
+because each VDD bump feeds a larger area.
+
+13.6 Goals
+----------
+
+The derivative's goals are set before its first sign-off and are listed in
+the table below. They come on top of every limit of the fabric.
+
+=======================  ==============  =======================================
+Figure                   Goal            Reason
+=======================  ==============  =======================================
+Die area                 143,500 um2     the 6.0 um outline of section 13.1
+Top cell area            4,891 um2       release 1.1's top, at most
+Power (TT, workload)     308.7 mW        release 1.1, at most
+Setup and hold margins   as the fabric   the fabric's limits, unchanged
+=======================  ==============  =======================================
