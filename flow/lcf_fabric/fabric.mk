@@ -18,7 +18,10 @@ FABRIC_RTL   ?= $(addprefix rtl/,lcf_pkg.sv lcf_fabric.sv clock_root.sv clock_mu
                   reset_sequencer.sv reset_sync.sv request_xbar.sv response_xbar.sv \
                   round_robin.sv skid_buffer.sv axi_regs.sv event_counters.sv clock_gate.sv)
 FABRIC_COMMON_TCL := flow/common/setup.tcl flow/common/procs.tcl flow/common/scan.tcl
-FLOORPLAN_TCL := $(addprefix $(FABRIC_FLOW)/,settings.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl)
+# A derivative names its own settings file, read after the fabric's.
+FABRIC_SETTINGS ?=
+SETTINGS_TCL  := $(FABRIC_FLOW)/settings.tcl $(FABRIC_SETTINGS)
+FLOORPLAN_TCL := $(addprefix $(FABRIC_FLOW)/,settings.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl) $(FABRIC_SETTINGS)
 
 FABRIC_STAMPS  := $(FABRIC_DIR)/stamps
 FABRIC_LOGS    := $(FABRIC_DIR)/logs
@@ -48,7 +51,8 @@ FABRIC_ENV = SCAN_EN_FREE=1 PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)
              FAST_LIB_FILES='$(FAST_LIB_FILES) $(SLICE_FAST_LIB)' CORNERS='$(FABRIC_CORNERS)' \
              DONT_USE_CELLS='$(DONT_USE_CELLS)' TAP_CELL='$(TAP_CELL)' \
              SCAN_FLOP='$(SCAN_FLOP)' SCAN_OUT_BUFFER='$(PORT_DRIVER)' PORT_BUFFER='$(PORT_DRIVER)' SCAN_NOT_LAST='*stage_1*' \
-             DESIGN=$(FABRIC) SDC='$(FABRIC_SDC)' RESULTS=$(FABRIC_DIR) REPORTS=$(FABRIC_REPORTS)
+             DESIGN=$(FABRIC) SDC='$(FABRIC_SDC)' RESULTS=$(FABRIC_DIR) REPORTS=$(FABRIC_REPORTS) \
+             $(if $(FABRIC_SETTINGS),FABRIC_SETTINGS=$(FABRIC_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -60,19 +64,19 @@ $(FABRIC_STAMPS)/floorplan.sha: $(FABRIC_DIR)/1_synth.v $(SLICE_ROUTE_LEF) FORCE
 	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_ROUTE_LEF) $(SLICE_SLOW_LIB) $(FABRIC_COMMON_TCL) $(FLOORPLAN_TCL),$(FABRIC_ENV))
 
 $(FABRIC_STAMPS)/place.sha: $(FABRIC_DIR)/2_floorplan.odb FORCE
-	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/place.tcl,$(FABRIC_ENV))
+	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/place.tcl,$(FABRIC_ENV))
 
 $(FABRIC_STAMPS)/cts.sha: $(FABRIC_DIR)/3_place.odb FORCE
-	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/cts.tcl,$(FABRIC_ENV) slow fast)
+	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/cts.tcl,$(FABRIC_ENV) slow fast)
 
 $(FABRIC_STAMPS)/shift_hold.sha: $(FABRIC_DIR)/4_cts.odb FORCE
-	$(call content_stamp,$< $(FABRIC_SHIFT_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/shift_hold.tcl,$(FABRIC_ENV) slow fast)
+	$(call content_stamp,$< $(FABRIC_SHIFT_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/shift_hold.tcl,$(FABRIC_ENV) slow fast)
 
 $(FABRIC_STAMPS)/route.sha: $(FABRIC_DIR)/4_1_shift_hold.odb FORCE
-	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/route.tcl,$(FABRIC_ENV) slow fast)
+	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/route.tcl,$(FABRIC_ENV) slow fast)
 
 $(FABRIC_STAMPS)/eco.sha: $(FABRIC_DIR)/5_route.odb FORCE
-	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_SHIFT_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/eco.tcl $(PNR_HOOKS),$(FABRIC_ENV) slow fast)
+	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_SHIFT_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(SETTINGS_TCL) $(FABRIC_FLOW)/eco.tcl $(PNR_HOOKS),$(FABRIC_ENV) slow fast)
 
 $(FABRIC_STAMPS)/final.sha: $(FABRIC_DIR)/5_2_eco.odb FORCE
 	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/final.tcl,$(FABRIC_ENV) slow fast)

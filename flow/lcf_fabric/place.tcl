@@ -40,6 +40,43 @@ proc band_region {name box prefixes} {
     }
   }
   puts [format "region %-10s %5d cells  (%.1f %.1f) (%.1f %.1f)" $name $count {*}$box]
+  return $group
+}
+
+# The logic between a group's registers joins the group: every gate reached
+# from a register's output through gates alone, up to the next register,
+# port or slice. Nets of more than 64 pins are not followed, so resets,
+# enables and their trees stay out.
+proc add_register_logic {group} {
+  set added 0
+  set front [$group getInsts]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] > 64} {
+          continue
+        }
+        foreach sink [$net getITerms] {
+          set gate [$sink getInst]
+          set master [$gate getMaster]
+          if {[$gate getGroup] ne "NULL" || [$master isBlock] || [$gate findITerm CLK] ne "NULL"
+              || [$master getType] ne "CORE"} {
+            continue
+          }
+          $group addInst $gate
+          lappend next $gate
+          incr added
+        }
+      }
+    }
+    set front $next
+  }
+  puts [format "region %-10s %5d gates added from its registers' outputs" [$group getName] $added]
 }
 
 set slice_box [[$block findInst u_slice_0] getBBox]
@@ -78,9 +115,15 @@ foreach s {0 3 4 7} {
 }
 
 # The event counters join the AXI registers, so that the read mux stays
-# short and only the slices' event pulses cross the band.
-band_region west [list $core_margin_um $band_y0 $west_x1 $band_y1] \
-  {u_clock_root. u_axi_regs. u_event_counters.}
+# short and only the slices' event pulses cross the band. A lower band
+# gives them a region of their own east of the block instead (see below).
+if {$counter_end_um > 0} {
+  band_region west [list $core_margin_um $band_y0 $west_x1 $band_y1] \
+    {u_clock_root. u_axi_regs.}
+} else {
+  band_region west [list $core_margin_um $band_y0 $west_x1 $band_y1] \
+    {u_clock_root. u_axi_regs. u_event_counters.}
+}
 band_region east [list $east_x0 $band_y0 [expr {$die_w - $core_margin_um}] $band_y1] \
   {u_request_xbar.g_port[ u_request_xbar.cop_req u_response_xbar.g_skid[}
 
@@ -103,6 +146,17 @@ for {set s 0} {$s < 8} {incr s} {
     "u_response_xbar.g_slice\[$s\]." \
     "u_response_xbar.fill_valid\[$s\]" \
     "u_request_xbar.g_skid\[$s\]."]
+}
+
+# In a 65 um band the west block's 1,536 counter registers stood apart from
+# their adders and the read mux, which the placer keeps out of the region,
+# and every counter bit crossed the block's east edge: 5,169 gcell edges
+# overflowed there. The counters get a region of their own in the band's
+# middle between the strips, and their logic joins them.
+if {$counter_end_um > 0} {
+  set group [band_region counters [list $west_x1 [expr {$band_y0 + $slice_strip_um}] \
+                                       $counter_end_um [expr {$band_y1 - $slice_strip_um}]] {u_event_counters.}]
+  add_register_logic $group
 }
 
 # ----------------------------------------------------------------------------

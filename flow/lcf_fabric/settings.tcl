@@ -25,6 +25,9 @@ set macro_grid_um       0.192
 set west_block_um       45.0
 set east_block_um       45.0
 set slice_strip_um      14.0
+# East end of a region of the event counters' own, or 0 to keep them in the
+# west block
+set counter_end_um      0.0
 
 # ----------------------------------------------------------------------------
 # Layers
@@ -73,3 +76,12 @@ set PLACE_DENSITY       0.30
 set TAP_DISTANCE_UM     25
 set SCAN_CHAINS         8
 set SCAN_STITCH_STAGE   place
+
+# ----------------------------------------------------------------------------
+# Derivative
+# ----------------------------------------------------------------------------
+# A derivative of the fabric names its own settings file, which overrides
+# the values above.
+if {[info exists ::env(FABRIC_SETTINGS)]} {
+  source $::env(FABRIC_SETTINGS)
+}
