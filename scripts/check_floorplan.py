@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -22,6 +23,9 @@ SLICE_ASPECT = (1.3, 0.05)
 TOP_ASPECT = (2.0, 0.02)
 MAX_CHANNEL_UM = 12.0
 MAX_EDGE_GAP_UM = 12.0
+PLAN_TOLERANCE_UM = 0.25
+ROW_UM = 0.27
+ENGINE_ROWS = 4
 MIN_KEEPOUT_UM = 1.0
 CORNER_UM = 15.0
 EDGE_UM = 1.0
@@ -34,6 +38,10 @@ LEVELS = {
     "lcf_fabric": {"signal_top": "M7", "supply_top": "M9", "chains": 8,
                    "power_layers": ["M8", "M9"], "slices": 8, "slice_chains": 16},
 }
+
+# The compact derivative has the fabric's netlist and slices on a smaller
+# die, and its channels and row ends must also match the settings.
+LEVELS["lcf_fabric_compact"] = dict(LEVELS["lcf_fabric"], planned_channels=True)
 
 
 class ReadError(Exception):
@@ -244,6 +252,16 @@ def read_settings(paths):
     return settings
 
 
+def setting_um(settings, name):
+    value = settings.get(name)
+    if value is None:
+        raise ReadError(f"no {name} in the settings")
+    try:
+        return float(value)
+    except ValueError:
+        raise ReadError(f"{name} is {value}, not a number")
+
+
 # ----------------------------------------------------------------------------
 # Geometry
 # ----------------------------------------------------------------------------
@@ -322,7 +340,7 @@ def check_keepout(design, macros, level):
         grown = [max(die[0], x0 - MIN_KEEPOUT_UM), max(die[1], y0 - MIN_KEEPOUT_UM),
                  min(die[2], x1 + MIN_KEEPOUT_UM), min(die[3], y1 + MIN_KEEPOUT_UM)]
         for row_x, row_y, count_x, count_y, step_x in design["rows"]:
-            row = [row_x, row_y, row_x + count_x * step_x, row_y + 0.27 * count_y]
+            row = [row_x, row_y, row_x + count_x * step_x, row_y + ROW_UM * count_y]
             if row[0] < grown[2] and row[2] > grown[0] and row[1] < grown[3] and row[3] > grown[1]:
                 missing.append(f"{name} has rows within {MIN_KEEPOUT_UM} um")
                 break
@@ -577,7 +595,7 @@ def check_top_outline(design, macros, level):
     return abs(value - target) <= tolerance, f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {value:.3f}:1"
 
 
-def check_top_channels(design, macros, level):
+def check_top_channels(design, macros, level, settings):
     die = design["die"]
     found = slices(design)
     gaps = []
@@ -589,7 +607,55 @@ def check_top_channels(design, macros, level):
     narrowest = min(min(row) for row in gaps)
     text = " / ".join(" ".join(f"{gap:.2f}" for gap in row) for row in gaps)
     ok = widest <= MAX_CHANNEL_UM and narrowest >= 0.0
-    return ok, f"row ends and channels, north / south: {text} um (limit {MAX_CHANNEL_UM:.0f})"
+    detail = f"row ends and channels, north / south: {text} um (limit {MAX_CHANNEL_UM:.0f}"
+    if not LEVELS[level].get("planned_channels"):
+        return ok, detail + ")"
+
+    # planned channel and row end
+    channel = setting_um(settings, "slice_channel_um")
+    slice_width = macros[found[0]["master"]]["size"][0]
+    row_end = (die[2] - die[0] - 4 * slice_width - 3 * channel) / 2
+    planned = [row_end, channel, channel, channel, row_end]
+    off = [f"{gap:.2f} against {plan:.2f}" for row in gaps for gap, plan in zip(row, planned)
+           if abs(gap - plan) > PLAN_TOLERANCE_UM]
+    detail += f", planned {row_end:.2f} and {channel:.2f} +/- {PLAN_TOLERANCE_UM})"
+    if off:
+        return False, f"{detail}; {len(off)} off the plan, such as {off[0]}"
+    return ok, detail
+
+
+def check_engine_rows(design, macros, level, settings):
+    die = design["die"]
+    found = slices(design)
+    halo = setting_um(settings, "slice_halo_um")
+
+    # Without core_margin_um, the rows' lower left corner gives the core
+    # margin, which is the same on every side.
+    if "core_margin_um" in settings:
+        margin = setting_um(settings, "core_margin_um")
+    elif design["rows"]:
+        margin = min(min(row[0] for row in design["rows"]) - die[0],
+                     min(row[1] for row in design["rows"]) - die[1])
+    else:
+        raise ReadError("no core_margin_um in the settings and no rows in the DEF")
+
+    # The small term keeps an exact fit of four rows from rounding down to
+    # three.
+    counts = {}
+    for index, component in found.items():
+        x0, y0, x1, y1 = box_of(component, macros)
+        gap = die[3] - y1 if index < 4 else y0 - die[1]
+        counts[index] = (gap, max(0, math.floor((gap - margin - halo) / ROW_UM + 1e-6)))
+    short = [f"u_slice_{index} leaves {rows} rows at {gap:.3f} um"
+             for index, (gap, rows) in sorted(counts.items()) if rows < ENGINE_ROWS]
+    gaps = [gap for gap, rows in counts.values()]
+    fewest = min(rows for gap, rows in counts.values())
+    detail = (f"engine edges {min(gaps):.3f} to {max(gaps):.3f} um from the die edge, "
+              f"at least {fewest} rows between the {margin:.2f} um margin and the {halo:.2f} um halo "
+              f"({ENGINE_ROWS} needed)")
+    if short:
+        return False, f"{detail}; {len(short)} short: {short[0]}"
+    return True, detail
 
 
 def check_top_macros(design, macros, level):
@@ -710,7 +776,9 @@ def main():
                   ("keepout", check_keepout), ("pin_sides", check_slice_pins),
                   ("macro_orientation", check_slice_macros)]
     else:
-        checks = [("outline", check_top_outline), ("channels", check_top_channels),
+        checks = [("outline", check_top_outline),
+                  ("channels", lambda d, m, l: check_top_channels(d, m, l, settings)),
+                  ("engine_rows", lambda d, m, l: check_engine_rows(d, m, l, settings)),
                   ("keepout", check_keepout), ("pin_sides", check_top_pins),
                   ("macro_orientation", check_top_macros)]
     checks += [("routing_layers", lambda d, m, l: check_layers(d, m, l, settings)),

@@ -7,14 +7,14 @@ DIEAREA ( 0 0 ) ( 521640 260820 ) ;
 ROW ROW_0 asap7sc7p5t 1080 94500 N DO 9000 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 120000 N DO 9000 BY 1 STEP 54 0 ;
 COMPONENTS 24 ;
-    - u_slice_0 lcf_slice + PLACED ( 11328 168576 ) N + HALO 2000 2000 2000 2000 ;
-    - u_slice_1 lcf_slice + PLACED ( 138996 168576 ) N + HALO 2000 2000 2000 2000 ;
-    - u_slice_2 lcf_slice + PLACED ( 266472 168576 ) N + HALO 2000 2000 2000 2000 ;
-    - u_slice_3 lcf_slice + PLACED ( 394176 168576 ) N + HALO 2000 2000 2000 2000 ;
-    - u_slice_4 lcf_slice + PLACED ( 11328 2112 ) FS + HALO 2000 2000 2000 2000 ;
-    - u_slice_5 lcf_slice + PLACED ( 138996 2112 ) FS + HALO 2000 2000 2000 2000 ;
-    - u_slice_6 lcf_slice + PLACED ( 266472 2112 ) FS + HALO 2000 2000 2000 2000 ;
-    - u_slice_7 lcf_slice + PLACED ( 394176 2112 ) FS + HALO 2000 2000 2000 2000 ;
+    - u_slice_0 lcf_slice + PLACED ( 11328 166464 ) N + HALO 2000 2000 2000 2000 ;
+    - u_slice_1 lcf_slice + PLACED ( 138996 166464 ) N + HALO 2000 2000 2000 2000 ;
+    - u_slice_2 lcf_slice + PLACED ( 266472 166464 ) N + HALO 2000 2000 2000 2000 ;
+    - u_slice_3 lcf_slice + PLACED ( 394176 166464 ) N + HALO 2000 2000 2000 2000 ;
+    - u_slice_4 lcf_slice + PLACED ( 11328 4224 ) FS + HALO 2000 2000 2000 2000 ;
+    - u_slice_5 lcf_slice + PLACED ( 138996 4224 ) FS + HALO 2000 2000 2000 2000 ;
+    - u_slice_6 lcf_slice + PLACED ( 266472 4224 ) FS + HALO 2000 2000 2000 2000 ;
+    - u_slice_7 lcf_slice + PLACED ( 394176 4224 ) FS + HALO 2000 2000 2000 2000 ;
     - u_axi_regs.flop_0 SDFHx1_ASAP7_75t_L + PLACED ( 20000 125000 ) N ;
     - scan_out_buffer_0 BUFx4_ASAP7_75t_L + PLACED ( 22000 125000 ) N ;
     - u_axi_regs.flop_1 SDFHx1_ASAP7_75t_L + PLACED ( 70000 125000 ) N ;
