@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/equiv.mk tools/sim.mk
 -include flow/lcf_fabric/fabric.mk
 -include flow/lcf_fabric/rev2.mk
+-include flow/lcf_fabric/compact.mk
 -include flow/handoff.mk
 include model/model.mk
 include scripts/own_checks.mk
@@ -229,10 +230,12 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Each level is rebuilt to GDS and revision 2 is built on the released
-# fabric. The sign-off command judges the slice, then the fabric and
-# revision 2 side by side, and the project's own checks follow on both
-# fabric layouts. A release passes --release, which fails on any open item.
+# Each level is rebuilt to GDS, revision 2 is built on the released fabric
+# and the compact derivative from revision 2's sources. The sign-off
+# command judges the slice, then the fabric and revision 2 side by side,
+# then the derivative alone, since a third fabric run beside two would not
+# fit in memory. The project's own checks follow on the three fabric
+# layouts. A release passes --release, which fails on any open item.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 14
 SIGNOFF_HALF   = $(shell echo $$(( $(SIGNOFF_JOBS) / 2 )))
@@ -242,6 +245,7 @@ signoff:
 	$(MAKE) slice-gds slice-abstract
 	$(MAKE) fabric-gds fabric-views
 	$(MAKE) rev2-gds rev2-report
+	$(MAKE) compact-gds
 	@status=0; \
 	signoff run signoff/lcf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_slice_full || status=1; \
 	signoff run signoff/lcf_fabric.toml -j $(SIGNOFF_HALF) $(SIGNOFF_FLAGS) --out build/signoff_fabric_full \
@@ -250,8 +254,10 @@ signoff:
 	  > build/signoff_rev2_full.txt 2>&1 & rev2=$$!; \
 	wait $$fabric || status=1; wait $$rev2 || status=1; \
 	cat build/signoff_fabric_full.txt build/signoff_rev2_full.txt; \
+	signoff run signoff/lcf_fabric_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_compact_full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-rev2 || status=1; \
+	$(MAKE) --no-print-directory own-checks-compact || status=1; \
 	exit $$status
 
 release:

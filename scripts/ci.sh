@@ -36,6 +36,9 @@ step fabric_function signoff run signoff/lcf_fabric.toml --only lock,design,benc
 step rev2_sources    make rev2-sources
 step rev2_function   signoff run signoff/lcf_fabric_rev2.toml --only lock,design,bench --out build/ci/signoff_rev2_function -j 8
 
+# Compact derivative: its lock, design and bench
+step compact_function signoff run signoff/lcf_fabric_compact.toml --only lock,design,bench --out build/ci/signoff_compact_function -j 8
+
 # Four-state start-up of the fabric, and its bad case, in both revisions
 step xprop           make xprop
 step xprop_fault     make test-xprop
@@ -53,10 +56,12 @@ step floorplan_cases tests/run_checks.sh
 step slice_equiv     make slice-equiv
 step equiv_fault     make test-slice-equiv
 
-# Early sign-off of both levels
+# Early sign-off of every level, and the derivative's placed floorplan
 step slice_early     make slice-early
 step slice_views     make slice-abstract
 step fabric_early    make fabric-early
+step compact_early   make compact-early
+step compact_floorplan make compact-floorplan-check
 
 echo "ci: ${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
