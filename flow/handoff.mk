@@ -17,10 +17,11 @@ HANDOFF_TT_LIBS := $(call cell_libs,LVT,TT) $(call logic_libs,SLVT,TT)
 HANDOFF_FF_LIBS := $(FAST_LIB_FILES)
 
 # The fabric reads the slice's handed-off views, the slice its memories.
-# Revision 2 of the fabric is handed off beside revision 1 under its own
-# name, with the fabric's design name and constraints.
+# Revision 2 of the fabric and the compact derivative are handed off beside
+# revision 1 under their own names, with the fabric's design name and
+# constraints.
 # $(1) level, $(2) corner
-handoff_design = $(patsubst %_rev2,%,$(1))
+handoff_design = $(patsubst %_compact,%,$(patsubst %_rev2,%,$(1)))
 handoff_libs = $(HANDOFF_$(2)_LIBS) $(if $(filter lcf_fabric%,$(1)),$(HANDOFF)/lcf_slice.$(2).lib,$(MACRO_LIBS))
 handoff_lefs = $(CELL_LEFS) $(if $(filter lcf_fabric%,$(1)),$(HANDOFF)/lcf_slice.lef,$(MACRO_LEFS))
 
@@ -41,7 +42,10 @@ HANDOFF_FILES := lcf_slice.lef=build/lcf_fabric/lcf_slice.lef \
                  lcf_fabric.spef=build/signoff_fabric_full/parasitics/SS.spef \
                  lcf_fabric_rev2.gds=build/lcf_fabric_rev2/6_final.gds \
                  lcf_fabric_rev2.v=build/lcf_fabric_rev2/6_final.v \
-                 lcf_fabric_rev2.spef=build/signoff_rev2_full/parasitics/SS.spef
+                 lcf_fabric_rev2.spef=build/signoff_rev2_full/parasitics/SS.spef \
+                 lcf_fabric_compact.gds=build/lcf_fabric_compact/6_final.gds \
+                 lcf_fabric_compact.v=build/lcf_fabric_compact/6_final.v \
+                 lcf_fabric_compact.spef=build/signoff_compact_full/parasitics/SS.spef
 
 handoff_source = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_FILES)))
 HANDOFF_COPIES := $(foreach pair,$(HANDOFF_FILES),$(HANDOFF)/$(firstword $(subst =, ,$(pair))))
@@ -102,6 +106,23 @@ $(call handoff_sdc_files,lcf_fabric_rev2) &: $(HANDOFF)/stamps/lcf_fabric_rev2.s
 	@mkdir -p $(HANDOFF_LOGS)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,lcf_fabric_rev2,$(mode),$(corner),$(call handoff_libs,lcf_fabric_rev2,$(corner)))))
 
+$(call handoff_sdc_files,lcf_fabric_compact) &: $(HANDOFF)/stamps/lcf_fabric_compact.sha $(HANDOFF)/lcf_fabric_compact.spef \
+                                                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lcf_slice.$(corner).lib)
+	@mkdir -p $(HANDOFF_LOGS)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,lcf_fabric_compact,$(mode),$(corner),$(call handoff_libs,lcf_fabric_compact,$(corner)))))
+
+# ----------------------------------------------------------------------------
+# Abstract of the derivative's top
+# ----------------------------------------------------------------------------
+# Chip integration places the derivative by its outline and pins.
+$(HANDOFF)/lcf_fabric_compact.lef: $(HANDOFF)/stamps/lcf_fabric_compact.sha flow/handoff/abstract.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "handoff: lcf_fabric_compact.lef, log $(HANDOFF_LOGS)/lcf_fabric_compact.lef.log"
+	@INPUT_DB=build/lcf_fabric_compact/6_final.odb OUTPUT=$@.tmp \
+	  $(call run_pnr,flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/lcf_fabric_compact.lef.log)
+	@grep -q '^MACRO lcf_fabric$$' $@.tmp || { echo "handoff: $@ has no macro lcf_fabric"; exit 1; }
+	@mv $@.tmp $@
+
 # ----------------------------------------------------------------------------
 # Load check
 # ----------------------------------------------------------------------------
@@ -129,17 +150,22 @@ $(HANDOFF)/%.sdc_check.log: $(HANDOFF)/%.v $(HANDOFF)/%.spef
 $(HANDOFF)/lcf_slice.sdc_check.log: $(call handoff_sdc_files,lcf_slice) $(HANDOFF)/lcf_slice.SS.lib
 $(HANDOFF)/lcf_fabric.sdc_check.log: $(call handoff_sdc_files,lcf_fabric) $(HANDOFF)/lcf_slice.lef
 $(HANDOFF)/lcf_fabric_rev2.sdc_check.log: $(call handoff_sdc_files,lcf_fabric_rev2) $(HANDOFF)/lcf_slice.lef
+$(HANDOFF)/lcf_fabric_compact.sdc_check.log: $(call handoff_sdc_files,lcf_fabric_compact) $(HANDOFF)/lcf_slice.lef
 
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 handoff: $(HANDOFF_COPIES) $(HANDOFF)/lcf_slice.sdc_check.log $(HANDOFF)/lcf_fabric.sdc_check.log \
-         $(HANDOFF)/lcf_fabric_rev2.sdc_check.log
+         $(HANDOFF)/lcf_fabric_rev2.sdc_check.log $(HANDOFF)/lcf_fabric_compact.sdc_check.log \
+         $(HANDOFF)/lcf_fabric_compact.lef
 	@{ for pair in $(HANDOFF_FILES); do printf '%-26s copy of %s\n' $${pair%%=*} $${pair#*=}; done; \
-	   for level in lcf_slice lcf_fabric lcf_fabric_rev2; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	     printf '%-26s written from build/%s/6_final.odb and constraints/%s.%s.sdc at %s\n' \
-	       $$level.$$mode.$$corner.sdc $$level $${level%_rev2} $$mode $$corner; done; done; done; } > $(HANDOFF)/sources.txt
-	@cat $(HANDOFF)/lcf_slice.sdc_check.log $(HANDOFF)/lcf_fabric.sdc_check.log $(HANDOFF)/lcf_fabric_rev2.sdc_check.log
+	   for level in lcf_slice lcf_fabric lcf_fabric_rev2 lcf_fabric_compact; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	     design=$${level%_rev2}; design=$${design%_compact}; \
+	     printf '%-30s written from build/%s/6_final.odb and constraints/%s.%s.sdc at %s\n' \
+	       $$level.$$mode.$$corner.sdc $$level $$design $$mode $$corner; done; done; done; \
+	   printf '%-30s written from build/lcf_fabric_compact/6_final.odb\n' lcf_fabric_compact.lef; } > $(HANDOFF)/sources.txt
+	@cat $(HANDOFF)/lcf_slice.sdc_check.log $(HANDOFF)/lcf_fabric.sdc_check.log $(HANDOFF)/lcf_fabric_rev2.sdc_check.log \
+	  $(HANDOFF)/lcf_fabric_compact.sdc_check.log
 	@echo "handoff: $(HANDOFF), files listed in $(HANDOFF)/sources.txt"
 
 # Each case names an object that the slice lacks or holds a line that can't
