@@ -142,12 +142,17 @@ foreach column {0 1 2 3} {
 # The divide flop in clock_root takes its clock where the trunk enters the
 # band, so that cfg_clk, which runs through the bypass mux and a tree of its
 # own, lands with the core_clk registers.
+# The event counters hang on the west block's tap wherever they stand, and
+# the bypass mux with them. Without their 1,536 registers the west block's
+# tree was so short that in shift mode the bypass clocked the cfg_clk
+# registers 256 ps ahead of the core_clk registers, and hold repair took
+# 1,811 buffers, some of them into the counters' adders.
 proc register_group {inst_name x} {
   upvar 1 west_block_um west_block_um east_block_um east_block_um die_w die_w slice_clock_x slice_clock_x
   if {[string match u_clock_root.divided_clk* $inst_name]} {
     return divider
   }
-  if {$x < $west_block_um + 10.0} {
+  if {[string match u_event_counters.* $inst_name] || $x < $west_block_um + 10.0} {
     return west_block
   }
   if {$x > $die_w - $east_block_um - 10.0} {
