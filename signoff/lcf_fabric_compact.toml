@@ -134,10 +134,12 @@ max    = 308.7
 # ----------------------------------------------------------------------------
 # Planted fault
 # ----------------------------------------------------------------------------
-# The derivative's floorplan at the release's channels and row ends
+# The derivative's floorplan at the release's channels and row ends, which
+# the floorplan check must find off the plan
 [[fault]]
-name  = "release_outline"
-build = "make compact-fault-build"
-fails = "goals"
-needs = ["build/lcf_fabric/lcf_slice.lef", "build/lcf_slice/abstract/lcf_slice_slow.lib",
-         "build/lcf_slice/abstract/lcf_slice_fast.lib", "build/lcf_slice/abstract/lcf_slice.lef"]
+name    = "release_outline"
+build   = "make compact-fault-build"
+command = "make compact-floorplan-check"
+says    = "FAIL  channels"
+needs   = ["build/lcf_fabric_compact/3_place.def", "build/lcf_fabric/lcf_slice.lef", "build/lcf_slice/abstract/lcf_slice_slow.lib",
+           "build/lcf_slice/abstract/lcf_slice_fast.lib", "build/lcf_slice/abstract/lcf_slice.lef"]

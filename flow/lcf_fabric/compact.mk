@@ -18,9 +18,10 @@ COMPACT_DIR      ?= build/$(COMPACT)
 COMPACT_SETTINGS ?= flow/$(COMPACT)/settings.tcl
 COMPACT_RTL      := $(addprefix $(REV2_SRC)/,$(FABRIC_RTL))
 
+# Its hold at FF is repaired once more in a session of FF alone (run 060).
 COMPACT_MAKE = $(MAKE) --no-print-directory FABRIC_DIR=$(COMPACT_DIR) FABRIC_RTL='$(COMPACT_RTL)' \
                FABRIC_SETTINGS=$(COMPACT_SETTINGS) SLICE_ROUTE_LEF=$(SLICE_ROUTE_LEF) \
-               SLICE_TYPICAL_LIB=$(SLICE_TYPICAL_LIB)
+               SLICE_TYPICAL_LIB=$(SLICE_TYPICAL_LIB) FABRIC_FINAL_FROM=5_3_fast_hold
 
 compact-sources: $(REV2_SRC)/applied.txt
 
@@ -60,7 +61,9 @@ trial-route:
 compact-early: compact-place $(SLICE_TYPICAL_LIB)
 	signoff run signoff/$(COMPACT).toml --early $(COMPACT_DIR)/3_place.def --out build/signoff/$(COMPACT)_early
 
-compact-floorplan-check: compact-place
+# The check reads the placed DEF as it stands and builds nothing, so that
+# a planted fault's DEF is what it judges. CI places the derivative first.
+compact-floorplan-check:
 	python3 scripts/check_floorplan.py --level $(COMPACT) --stage place \
 	  --def $(COMPACT_DIR)/3_place.def $(CHECK_LEFS) --lef $(SLICE_ROUTE_LEF) \
 	  --settings $(COMPACT_SETTINGS) $(addprefix --settings ,$(wildcard $(FABRIC_FLOW)/*.tcl))
@@ -75,11 +78,12 @@ own-checks-compact:
 # Planted fault
 # ----------------------------------------------------------------------------
 # The derivative's floorplan at the release's channels and row ends,
-# written where the final DEF is read. Its die area must fail the goal.
+# written where the floorplan check reads the placed DEF. The check must
+# find its channels off the plan.
 COMPACT_FAULT_DIR      := build/$(COMPACT)_fault
 COMPACT_FAULT_SETTINGS ?= tests/cases/faults/compact_release_outline.tcl
 
 compact-fault-build:
 	$(MAKE) --no-print-directory compact-floorplan COMPACT_DIR=$(COMPACT_FAULT_DIR) COMPACT_SETTINGS=$(COMPACT_FAULT_SETTINGS)
 	@mkdir -p $(COMPACT_DIR)
-	cp $(COMPACT_FAULT_DIR)/2_floorplan.def $(COMPACT_DIR)/6_final.def
+	cp $(COMPACT_FAULT_DIR)/2_floorplan.def $(COMPACT_DIR)/3_place.def

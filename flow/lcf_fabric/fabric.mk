@@ -45,6 +45,9 @@ TYPICAL_LIB_FILES := $(call cell_libs,LVT,TT) $(call logic_libs,SLVT,TT)
 # Placement is timed at SS alone. FF joins with the clock tree.
 FABRIC_CORNERS ?= slow
 
+# The stage that the fill and final checks start from
+FABRIC_FINAL_FROM ?= 5_2_eco
+
 FABRIC_ENV = SCAN_EN_FREE=1 PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' \
              CELL_LEFS='$(CELL_LEFS) $(SLICE_ROUTE_LEF)' \
              SLOW_LIB_FILES='$(SLOW_LIB_FILES) $(SLICE_SLOW_LIB)' \
@@ -78,7 +81,10 @@ $(FABRIC_STAMPS)/route.sha: $(FABRIC_DIR)/4_1_shift_hold.odb FORCE
 $(FABRIC_STAMPS)/eco.sha: $(FABRIC_DIR)/5_route.odb FORCE
 	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_SHIFT_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(SETTINGS_TCL) $(FABRIC_FLOW)/eco.tcl $(PNR_HOOKS),$(FABRIC_ENV) slow fast)
 
-$(FABRIC_STAMPS)/final.sha: $(FABRIC_DIR)/5_2_eco.odb FORCE
+$(FABRIC_STAMPS)/fast_hold.sha: $(FABRIC_DIR)/5_2_eco.odb FORCE
+	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_SHIFT_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(SETTINGS_TCL) $(FABRIC_FLOW)/fast_hold.tcl $(PNR_HOOKS),$(FABRIC_ENV) fast)
+
+$(FABRIC_STAMPS)/final.sha: $(FABRIC_DIR)/$(FABRIC_FINAL_FROM).odb FORCE
 	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/final.tcl,$(FABRIC_ENV) slow fast)
 
 $(FABRIC_STAMPS)/gds.sha: $(FABRIC_DIR)/6_final.def FORCE
@@ -145,9 +151,17 @@ $(FABRIC_DIR)/5_2_eco.odb: $(FABRIC_STAMPS)/eco.sha
 	  $(call run_pnr,$(FABRIC_FLOW)/eco.tcl,$(FABRIC_LOGS)/5_2_eco.log)
 	@head -1 $(FABRIC_REPORTS)/5_2_eco_changes.rpt
 
+# A derivative may repair hold at FF once more, in a session of that corner
+# alone, where the port budgets are sign-off's.
+$(FABRIC_DIR)/5_3_fast_hold.odb: $(FABRIC_STAMPS)/fast_hold.sha
+	@echo "hold at FF alone: $(FABRIC), log $(FABRIC_LOGS)/5_3_fast_hold.log, changes $(FABRIC_REPORTS)/5_3_fast_hold_changes.rpt"
+	@$(FABRIC_ENV) SHIFT_SDC='$(FABRIC_SHIFT_SDC)' CORNERS=fast INPUT_DB=$(FABRIC_DIR)/5_2_eco.odb \
+	  $(call run_pnr,$(FABRIC_FLOW)/fast_hold.tcl,$(FABRIC_LOGS)/5_3_fast_hold.log)
+	@head -1 $(FABRIC_REPORTS)/5_3_fast_hold_changes.rpt
+
 $(FABRIC_DIR)/6_final.odb: $(FABRIC_STAMPS)/final.sha
 	@echo "fill and final checks: $(FABRIC), log $(FABRIC_LOGS)/6_final.log"
-	@$(FABRIC_ENV) CORNERS='slow fast' INPUT_DB=$(FABRIC_DIR)/5_2_eco.odb \
+	@$(FABRIC_ENV) CORNERS='slow fast' INPUT_DB=$(FABRIC_DIR)/$(FABRIC_FINAL_FROM).odb \
 	  $(call run_pnr,$(FABRIC_FLOW)/final.tcl,$(FABRIC_LOGS)/6_final.log)
 
 # The slice's own GDS replaces its abstract in the merge.

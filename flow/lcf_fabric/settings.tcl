@@ -66,6 +66,10 @@ set HOLD_DELAY_CELLS      {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7
 set trunk_step_um         140.0
 set trunk_inset_um        4.0
 
+# Extra hold margin of the data inputs at FF, in the hold stage of a
+# derivative that runs one
+set port_hold_extra_ps    0
+
 # ----------------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------------

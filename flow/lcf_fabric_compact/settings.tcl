@@ -31,3 +31,7 @@ set counter_end_um      130.0
 # At the release's 4.0 um inset the first trunk buffer would stand in slice
 # 4's halo.
 set trunk_inset_um      1.5
+
+# The FF hold stage gives the coprocessor and AXI4-Lite inputs 20 ps more
+# margin, the gap between this flow's and sign-off's FF view (run 060).
+set port_hold_extra_ps    20
