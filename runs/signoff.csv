@@ -19,6 +19,26 @@ lcf_fabric,setup_slack_ns,0.013624
 lcf_fabric,synth_cells,18652
 lcf_fabric,timed_endpoints,31226
 lcf_fabric,wire_length_um,880849
+lcf_fabric_compact,bench_beat_rate,0.453
+lcf_fabric_compact,bench_burst_result_rate,4
+lcf_fabric_compact,bench_cycles,3018
+lcf_fabric_compact,bench_lone_lookup_rate,0.437
+lcf_fabric_compact,bench_lookup_rate,1
+lcf_fabric_compact,bench_request_latency,6
+lcf_fabric_compact,bench_result_latency,8
+lcf_fabric_compact,cell_area_um2,4640.97
+lcf_fabric_compact,core_area_um2,141746
+lcf_fabric_compact,die_area_um2,143477
+lcf_fabric_compact,excepted_endpoints,8
+lcf_fabric_compact,exceptions,8
+lcf_fabric_compact,hold_slack_ns,0.005483
+lcf_fabric_compact,max_delays_ns,11.111
+lcf_fabric_compact,period_ns,1.111
+lcf_fabric_compact,power_mw,308.51
+lcf_fabric_compact,setup_slack_ns,0.014152
+lcf_fabric_compact,synth_cells,18518
+lcf_fabric_compact,timed_endpoints,31238
+lcf_fabric_compact,wire_length_um,700883
 lcf_fabric_rev2,bench_beat_rate,0.453
 lcf_fabric_rev2,bench_burst_result_rate,4
 lcf_fabric_rev2,bench_cycles,3018
