@@ -231,3 +231,57 @@ E12  Routing the 73 touched nets rerouted 712 released   Medium    Released nets
      ECO with nothing to repair rerouted 44 more                   new cell. The timing ECO skips its routed repair
                                                                    when every scene meets both margins
 ===  ==================================================  ========  ==================================================  =========================================
+
+6. Compact derivative review
+============================
+
+The derivative's section of the specification (section 13) was reviewed
+before its first layout run, by a reviewer who got only the requirements
+and the specification, with concrete cases at the band's west end, the east
+edge, the row ends and channels, the clock trunk and the bumps. Rows D1 to
+D5 come from the review of the plan, and rows C1 to C7 from that reviewer.
+They are listed in the table below.
+
+===  ==================================================  ========  ==================================================  =========================================
+No.  Failing case                                        Severity  Fix                                                 Covered by
+===  ==================================================  ========  ==================================================  =========================================
+D1   With 14 um strips in a 65 um band the middle        High      Strips of 7.0 um, and the outline fixed only after  Trial global routes, run 059. Trial 1
+     beside the west block falls from 46.5 to 33.0 um,             a trial global route with no overflow in the        overflowed there even with 7 um strips;
+     where the counters' adders and read mux stand                 band's west 140 um                                  the counters' own region with their
+                                                                                                                       logic (trial 3) routed clean
+D2   A 4.0 um row end keeps about 1.1 um of rows, less   Low       The 4.0 um row is dropped and the row-end and halo  ``compact-floorplan-check`` (channels,
+     than the clock pin's ``BUFx16f``, and three engine            bound stated (section 13.1)                         row ends, engine rows), run 059
+     buffer rows instead of four
+D3   At the release's 4.0 um inset the first trunk       Medium    The derivative's inset is 1.5 um. The buffer        Derivative's clock-tree stage,
+     buffer stands at x = 4.25 um, inside slice 4's                stands at x = 1.73 to 2.92 um                       ``check_placement``, run 060
+     halo (4.14 to 6.14 um)
+D4   Revision 2's bump list puts 20 VDD bumps off the    Medium    The derivative's own list from the same 40 um rule  Sign-off ``ir``, run 060 (top 1.40%)
+     smaller die                                                   (78 VDD, 98 VSS), written by a script
+D5   The FF skew's extremes are the cfg_clk and top      Low       The divide flop's and the top's taps are named as   Own clock tree check at SS and FF,
+     registers, so re-balancing the H-tree alone does              the risk, and the extremes are named in each        run 060: 64.3 ps at FF, between an
+     not move the 86 ps                                            record                                              event counter and an east-block
+                                                                                                                       register
+C1   The VDD bumps' last row is 36.8 um from the north   Medium    None in the plan: the rule and the list stay, and   Sign-off ``ir`` and own summed IR drop,
+     edge (10.3 um on the release die), so the                     the drop is judged from the derivative's own IR     run 060: 1.40% at the top, 1.99%
+     one-sided north strip could reach about 2.0% of               analysis, with bumps moved only if it misses        summed
+     drop, the top's whole share
+C2   The row-end rows (3.06 um) and channel rows         Medium    None needed: the band grid's M5 straps come as      Floorplan stage (all shapes of VDD and
+     (2.0 um) could miss one rail's straps, leaving the            VDD and VSS pairs 0.19 um apart, and the grid       VSS connected), sign-off ``grid``,
+     trunk buffer without VDD                                      generator adds straps to rails that slices cut      run 060
+                                                                   short. The floorplan's grid check finds every
+                                                                   shape of both nets connected
+C3   The row-end minimum counted one end cap, not two    Low       Corrected to 4.48 um (section 13.1). The 6.12 um    Run 059
+                                                                   row end still holds the buffer
+C4   The end slices' strips overlapped the west and      Low       The strips are cut at the blocks, as the flow       Placement regions, run 059
+     east blocks                                                   already did. Section 13.2 gives 86.4 um
+C5   "214 cells at 6% of a strip" could not hold 207     Low       Restated as 214 registers, 9% of an inner strip     Placement regions, run 059
+     scan flops and the mux                                        and 13% of an end strip
+C6   The release die was said to have 112 VSS bumps,     Low       Corrected to 98 of each. The bumps are sign-off's   Bump list script output, sign-off ``ir``,
+                                                                                                                       run 060
+     and the east VSS column is 4.6 um from the edge               point sources on the M9 straps. The chip's pad
+                                                                   size and edge keep-out are chip integration's,
+                                                                   and the integration notes give the list
+C7   The shorter trunk moves the mean register arrival   Low       The derivative's integration notes give its own     Run 060, integration notes
+     about 14 ps earlier, so a chip using the release's            mean register arrival
+     figure loses 14 of its 50 ps
+===  ==================================================  ========  ==================================================  =========================================

@@ -680,28 +680,37 @@ margins of section 13.6.
 
 The band is 65.04 um high, and 61.04 um remain for rows between the slices'
 halos. Its register regions are listed in the table below against release
-1.0.
+1.0. The derivative's regions were set by the trial routes of run 059.
 
-========================  =====================  =====================
-Region                    Release 1.0 (um)       Derivative (um)
-========================  =====================  =====================
-West block                45.0 x 74.5            45.0 x 61.0
-East block                45.0 x 74.5            45.0 x 61.0
-Slice strip, inner slice  126.4 x 14.0           126.4 x 7.0
-Slice strip, end slice    92.6 x 14.0            86.4 x 7.0
-Band middle between       46.5                   47.0
-the strips
-========================  =====================  =====================
+=======================  =====================  ===========================
+Region                   Release 1.0 (um)       Derivative (um)
+=======================  =====================  ===========================
+West block               45.0 x 74.5            24.0 x 61.0, clock root and
+                                                AXI4-Lite registers
+Event counters           in the west block      x = 24 to 130, between the
+                                                strips, with their logic
+East block               45.0 x 74.5            45.0 x 61.0
+Slice strip, inner       126.4 x 14.0           126.4 x 7.0
+Slice strip, end         92.6 x 14.0            108.5 (west) and 87.5
+                                                (east) x 7.0
+=======================  =====================  ===========================
 
 A slice strip holds that slice's response mux and request skid registers
-(214 registers in release 1.0, about 78 um2 of scan flops, or 9% of an inner
-7.0 um strip and 13% of an end strip, which the west or east block cuts
-short). Halving the strips keeps
-the middle of the band as high as in release 1.0, where the event counters'
-adders and the read mux stand just east of the west block. With 14 um
-strips the middle would fall to 33.0 um, and the same logic would stand 1.4
-times as dense in a part of the band that routed only with one site of
-padding in release 1.0.
+(214 registers, about 78 um2 of scan flops, or 9% of an inner 7.0 um strip).
+The end slices' strips are cut short by the west and east blocks. Halving
+the strips keeps the middle of the band as high as in release 1.0.
+
+A region holds registers only, and the placer keeps other cells out of it.
+In the release the 1,536 counter registers stand in the west block with
+their adders and the read mux east of it, so every counter bit crosses the
+block's east edge, and at 61 um of band those wires overflowed the tracks
+there. The derivative therefore gives the counters a region of their own
+in the band's middle, and every gate reached from a counter's output
+through gates alone, up to the next register, port or slice, joins it
+(about 6,000 gates). Nets of more than 64 pins are not followed, so resets,
+enables and their trees stay out. The counters stay on the west block's
+clock tap, as in the release, which also keeps the cfg_clk bypass mux deep
+in that tap's tree.
 
 The row ends keep their soft placement blockages. The channels (2.0 um of
 rows between two halos) hold taps only.
@@ -755,10 +764,16 @@ The trunk's inset from the pin falls from 4.0 to 1.5 um. At 4.0 um the
 first trunk buffer would stand at x = 4.25 um, inside slice 4's halo (4.14
 to 6.14 um); at 1.5 um it stands at 1.75 to 2.94 um, in the row end's rows.
 
-The extremes of the register skew at FF lie at the cfg_clk registers behind
-the divide flop's tap and at the top's own core_clk registers, not at the
-slices (86 ps against 100 ps in revision 2), so they are named in each
-record of the derivative.
+The extremes of the register skew at FF were expected at the cfg_clk
+registers behind the divide flop's tap and at the top's own core_clk
+registers, not at the slices (86 ps against 100 ps in revision 2), so they
+are named in each record of the derivative.
+
+The derivative repairs hold once more after the timing ECO, at FF alone,
+with the minimum input delays of the coprocessor and AXI4-Lite inputs
+lowered by 20 ps for that repair. Sign-off's extraction reads the clock
+trunk a few ps slower per stage than the flow's, which left one
+coprocessor input 24 ps worse at sign-off than in the flow.
 
 13.5 Supply bumps and IR drop
 -----------------------------

@@ -430,3 +430,37 @@ The four-state check runs on revision 2 as well (``make xprop-rev2``, with
 58 words, six of them unmapped, and found no unknown control output and no
 wrong response code. Its bad case, without
 the reset of ``read_error``, fails on ``axi_rresp`` in four checked cycles.
+
+6. Compact derivative
+=====================
+
+The compact derivative has revision 2's RTL and bench, so its sign-off
+runs the revision 2 bench, built from the patched copy, on its own
+synthesis and final netlist. The testbench, its run file, the SRAM models,
+the reference model and the bench patch are locked for the derivative: the
+sign-off command's lock check compares them with the locked copies, and no
+check that judges the derivative was changed for it.
+
+What runs on the derivative is listed in the table below.
+
+===============================  ==========================================================
+Check                            Runs on
+===============================  ==========================================================
+Bench, coverage, mutants         The revision 2 RTL, in the derivative's sign-off
+Gate-level bench (``gatesim``)   The derivative's synthesized and final netlists
+Equivalence, RTL match           The final netlist against its synthesis and the RTL
+Four-state start-up              The revision 2 RTL (``make xprop-rev2``), which the
+                                 derivative shares
+Scan shift                       All 136 chains of the derivative's final netlist with the
+                                 released slice (``make own-checks-compact``)
+Flat timing, clock tree, SLVT,   The derivative's layout with its sign-off run's parasitics
+summed IR drop                   (``make own-checks-compact``)
+Floorplan                        The derivative's placement (``make
+                                 compact-floorplan-check``, in CI)
+Planted fault                    ``release_outline``: the derivative's floorplan at the
+                                 release's channels and row ends must fail the floorplan
+                                 check on its channels
+===============================  ==========================================================
+
+The four-state check was not run on a netlist of the derivative, because
+it runs on RTL, which is revision 2's.
