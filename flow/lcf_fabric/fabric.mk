@@ -207,8 +207,10 @@ slice-floorplan-check: slice-place
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-fabric-picture: $(FABRIC_DIR)/3_place.odb
+FABRIC_PICTURE_STAGE ?= 3_place
+
+fabric-picture: $(FABRIC_DIR)/$(FABRIC_PICTURE_STAGE).odb
 	@PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS) $(SLICE_ROUTE_LEF)' \
-	  PICTURE_DEF=$(FABRIC_DIR)/3_place.def PICTURE=$(FABRIC_DIR)/3_place.png \
+	  PICTURE_DEF=$(FABRIC_DIR)/$(FABRIC_PICTURE_STAGE).def PICTURE=$(FABRIC_DIR)/$(FABRIC_PICTURE_STAGE).png \
 	  $(VIEWER) flow/common/picture.tcl > $(FABRIC_LOGS)/picture.log 2>&1
-	@echo "picture: $(FABRIC_DIR)/3_place.png"
+	@echo "picture: $(FABRIC_DIR)/$(FABRIC_PICTURE_STAGE).png"

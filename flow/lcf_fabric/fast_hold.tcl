@@ -3,13 +3,12 @@
 # Hold repair at FF in a session of that corner alone
 # ============================================================================
 
-# The port constraints measure from the register nearest the mean clock
-# arrival. With SS and FF loaded together that register is chosen for both
-# corners at once, and at FF it stood about 20 ps later than the one that
-# an FF session chooses, as sign-off's does. Port paths then read up to
-# 20 ps more hold slack in the timing ECO than at sign-off. This stage
-# loads FF alone, so that the port budgets are sign-off's, and repairs hold
-# in both modes.
+# Sign-off extracts the clock trunk a few ps slower per stage than this
+# flow does, and on the derivative it put the east block's registers 15 ps
+# later and the register that the port budgets count from 7 ps earlier at
+# FF, so a coprocessor input read +14 ps here and -10 ps at sign-off. This
+# stage loads FF alone, as sign-off's hold sessions do, and repairs hold in
+# both modes with extra margin on the data inputs.
 set ::clock_tree_built 1
 source flow/common/setup.tcl
 source flow/common/procs.tcl
@@ -26,12 +25,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 # ----------------------------------------------------------------------------
 # Modes at FF
 # ----------------------------------------------------------------------------
-# The coprocessor and AXI4-Lite inputs get a margin of their own. On the
-# derivative the sign-off timer put the east block's registers 15 ps later
-# at FF, and the mean-arrival register 7 ps earlier, than this flow's
-# extraction does, so cop_rsp_valid[3] read +14 ps here and -10 ps there.
-# Their minimum input delays are lowered by port_hold_extra_ps for this
-# repair alone, and the constraints themselves are unchanged.
+# The coprocessor and AXI4-Lite inputs get a margin of their own: their
+# minimum input delays are lowered by port_hold_extra_ps for this repair
+# alone, and the constraints themselves are unchanged.
 proc widen_port_hold {extra_ps} {
   set count 0
   foreach {ports reference} [list [get_ports {cop_rsp_* cop_req_ready*}] $::core_outside \
