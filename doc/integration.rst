@@ -296,3 +296,111 @@ Bumps                                         On the points of section 6
 Drop ahead of the bumps                       Outside the fabric's 3%
 SRAM layouts                                  Merged into both GDS levels
 ============================================  ===================================
+
+10. Compact derivative
+======================
+
+The compact derivative ``lcf_fabric_compact`` is a hard block of 535.68 x
+267.84 um (143,477 um2, 9.4% less than the fabric) with the function of
+revision 2, the same top module ``lcf_fabric`` and the same ports, slice,
+clocks, modes and scan chains. It was signed off in run 060 and is
+released as release 1.2. Everything in sections 1 to 9 holds for it except
+what this section gives, and the figures here are the derivative's (run
+060).
+
+10.1 Outline and pins
+---------------------
+
+The slices keep their rows, orientation and order, with 6.0 um channels
+(5.93 to 6.12 um placed) and 6.12 to 6.14 um row ends, and the band between
+the rows is 65.04 um high. The pins by edge are listed in the table below,
+with the positions of the final DEF of run 060.
+
+======  ===============================================  =====  =========  ==========================
+Edge    Pins                                             Count  Layer      Span (um)
+======  ===============================================  =====  =========  ==========================
+North   Engines 0 to 15, 133 pins each                   2,128  M5         x = 20.99 to 516.44
+South   Engines 16 to 31, 133 pins each                  2,128  M5         x = 20.99 to 516.44
+East    Coprocessor ports 0 to 3, 180 pins each          720    M4, M6     y = 108.35 to 160.28
+West    AXI4-Lite 106, scan 274, resets 2,               383    M4, M6     y = 101.44 to 166.43
+        ``cfg_phase`` 1
+West    ``core_clk``                                     1      M6         y = 5.20
+Top     ``VDD``, ``VSS`` straps                          2      M9         whole die height
+======  ===============================================  =====  =========  ==========================
+
+The engine pins lie at their slice pins' x as in section 1. The slice
+columns are listed in the table below.
+
+======  ==============  ==============  ===================
+Column  North engines   South engines   Engine pins, x (um)
+======  ==============  ==============  ===================
+0       0 to 3          16 to 19        20.99 to 119.39
+1       4 to 7          20 to 23        153.27 to 251.67
+2       8 to 11         24 to 27        285.75 to 384.15
+3       12 to 15        28 to 31        418.04 to 516.44
+======  ==============  ==============  ===================
+
+The hand-off's abstract LEF of the derivative (``lcf_fabric_compact.lef``)
+gives the outline, every pin's shape and the layers that the block uses,
+so chip integration can place it without its GDS.
+
+10.2 Clock
+----------
+
+The trunk and H-tree are 33 um shorter than the fabric's, so the derivative
+clocks its registers earlier. Its registers of both levels arrive 442.2 to
+490.3 ps after the ``core_clk`` pin at SS, with 48.1 ps of skew at SS and
+64.3 ps at FF (``make own-checks-compact``). The mean latencies that its
+port budgets count from are listed in the table below (ps). They replace
+those of section 2 for the derivative: a chip that clocked the port
+registers at the fabric's latencies would spend up to 21 ps of its 50 ps.
+
+==============  =====  ======  ======  ======  ==========
+Clock           Mode   SS      TT      FF      Tolerance
+==============  =====  ======  ======  ======  ==========
+``core_clk``    func   432.1   340.3   289.7   +/- 50
+``cfg_clk``     func   442.2   330.5   267.9   +/- 50
+``core_clk``    shift  432.6   340.4   289.6   +/- 50
+==============  =====  ======  ======  ======  ==========
+
+10.3 Power
+----------
+
+The grid is that of section 6. Sign-off fed each rail at the bump points
+listed in the table below, on the same 40 um rule.
+
+=====  ================================  ===============================  ======
+Rail   x                                 y                                Points
+=====  ================================  ===============================  ======
+VDD    31.08 to 511.08, every 40 (13)    31.08 to 231.08, every 40 (6)    78
+VSS    11.08 to 531.08, every 40 (14)    11.08 to 251.08, every 40 (7)    98
+=====  ================================  ===============================  ======
+
+The east VSS column stands 4.60 um from the die's east edge, and the last
+VDD row 36.76 um from the north edge. Sign-off takes each bump as a 1.6 um
+point on its M9 strap; the pad size and the bumps' keep-out from the die
+edge are the chip's. The drops are listed in the table below (% of 0.70 V
+at TT).
+
+=====  ======  ===========  ===========  =====================
+Level  Share   VDD          VSS          Run
+=====  ======  ===========  ===========  =====================
+Slice  1.0%    0.59%        0.64%        050
+Top    2.0%    1.40%        1.31%        060
+Sum    3.0%    1.99%        1.95%        060, own checks
+=====  ======  ===========  ===========  =====================
+
+Power on the fabric's workload is 308.51 mW at TT (run 060, an estimate),
+of which 303.98 mW is the eight slices.
+
+10.4 Hand-off views
+-------------------
+
+``make handoff`` writes the derivative's views beside the fabric's under
+the name ``lcf_fabric_compact``: GDS with the slice's layout merged, final
+netlist, SPEF, the SDC of both modes at each corner (written with the
+fabric's constraints), and the abstract LEF of its top. The slice's views
+are those of section 8, since the slice is the released one. The module in
+the derivative's netlist is ``lcf_fabric``, so a chip takes the fabric or
+the derivative, not both.
+
