@@ -72,8 +72,8 @@ red (horizontal) and blue (vertical), brighter where further over.
 
 Trial 3 meets the plan's condition for fixing the outline: no overflow in
 the band's west 140 um. The outline therefore stays at the 6.0 um row of
-the specification (143,477 um2). A narrower one was not tried. The
-floorplan check passed on trial 3's placement:
+the specification (143,477 um2). The floorplan check passed on trial 3's
+placement:
 
 .. code-block:: text
 
@@ -87,7 +87,32 @@ floorplan check passed on trial 3's placement:
 The north engine edge keeps 4.176 um, 0.016 um above the four rows' need,
 because the slices are snapped to the 0.192 um grid.
 
-3. Not checked here
+3. A narrower outline
+=====================
+
+After run 060 had signed the 6.0 um outline off, one trial of trial 3's
+floorplan at 5.0 um channels and row ends was made (a settings file outside
+the repository that sets ``slice_channel_um`` and ``slice_end_min_um`` to
+5.0), while the release run 061 was under way. The die came out at 531.36
+x 265.68 um (141,172 um2), with row gaps of 5.38, 5.16, 4.97, 4.97 and
+5.45 um. It failed:
+
+.. code-block:: text
+
+   trial: band_west    11 gcell edges over adjusted capacity by     38 tracks
+   trial: outside   12962 gcell edges over adjusted capacity by  63034 tracks
+   [WARNING GRT-9012] ... 93576 gcell edges short of free tracks ...
+   worst slack max -127.62   (eng_req_data[497] to u_slice_2, after repair)
+
+The band itself stayed clean. The overflow lay along the north edge and
+over the north slices: rounding the north row to the 0.192 um grid put its
+engine edge 4.128 um from the die edge, below the 4.16 um that four rows of
+engine port buffers need, and the buffers that did not fit spilled into
+the channels and row ends. Snapping the north row down instead of to the
+nearest grid point would keep the four rows; that was not tried, and the
+outline stays at 6.0 um.
+
+4. Not checked here
 ===================
 
 The trials stop before the clock tree, so they say nothing of timing after

@@ -158,4 +158,5 @@ The flow's extraction and sign-off's differed by up to 24 ps on one port
 path at FF, and the derivative's stage repairs only the coprocessor and
 AXI4-Lite inputs with the extra margin. Other paths were not compared one
 by one. The SRAMs' views are typical-only, so the timing and power figures
-are estimates. A narrower outline than 6.0 um was not tried.
+are estimates. One narrower outline (5.0 um) was tried after this run and
+failed, as run 059 records.
