@@ -56,3 +56,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
 058-release-1-1,2026-12-25,signoff,13.4,0.0,7.0,0,0,36909,4891.2
 059-compact-outline-trials,2026-12-25,global route,19.0,0.0,18.5,0,-,-,-
 060-compact-first-signoff,2026-12-25,signoff,14.2,0.0,5.5,0,0,34511,4641.0
+061-release-1-2,2026-12-25,signoff,14.2,0.0,5.5,0,0,34511,4641.0
