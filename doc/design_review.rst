@@ -236,10 +236,10 @@ E12  Routing the 73 touched nets rerouted 712 released   Medium    Released nets
 ============================
 
 The derivative's section of the specification (section 13) was reviewed
-before its first layout run, by a reviewer who got only the requirements
-and the specification, with concrete cases at the band's west end, the east
-edge, the row ends and channels, the clock trunk and the bumps. Rows D1 to
-D5 come from the review of the plan, and rows C1 to C7 from that reviewer.
+before its first layout run from the requirements and the specification
+alone, with concrete cases at the band's west end, the east edge, the row
+ends and channels, the clock trunk and the bumps. Rows D1 to D5 come from
+the review of the plan, and rows C1 to C7 from that review.
 They are listed in the table below.
 
 ===  ==================================================  ========  ==================================================  =========================================

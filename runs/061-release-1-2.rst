@@ -77,6 +77,9 @@ Every sign-off figure of the derivative lay within 2% of run 060's record
 4. Not checked here
 ===================
 
-The continuous-integration run of the release commit's successor is
-recorded in the README. The SRAMs' views are typical-only, so the timing,
-power and IR figures are estimates.
+CI (``make ci`` through ``.ci/run`` with an empty home) ran on a fresh
+clone of ``489ae4c``, whose code is that of the final commits: 21 of 21
+steps passed in 19 min 59 s, with the derivative's lock, design and bench
+checks (96 s), its early sign-off (96 s) and its floorplan check (3 s). It
+was not run on ``78874e4`` itself. The SRAMs' views are typical-only, so
+the timing, power and IR figures are estimates.
