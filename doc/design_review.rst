@@ -285,3 +285,56 @@ C7   The shorter trunk moves the mean register arrival   Low       The derivativ
      about 14 ps earlier, so a chip using the release's            mean register arrival
      figure loses 14 of its 50 ps
 ===  ==================================================  ========  ==================================================  =========================================
+
+7. Speed grade review
+=====================
+
+The grade's section of the specification (section 14) was reviewed before
+its first layout run from the requirements, the specification and the
+constraints document alone, with concrete cases on the engine inputs at the
+fabric, hold at FF with SLVT cells, the cfg_clk and AXI4-Lite paths and the
+slice's area in its outline. Rows E1 to E4 come from the review of the
+plan, and rows F1 to F9 from that review. They are listed in the table
+below.
+
+===  ==================================================  ========  ==================================================  =========================================
+No.  Failing case                                        Severity  Fix                                                 Covered by
+===  ==================================================  ========  ==================================================  =========================================
+E1   The engine inputs were budgeted at the slice, but   High      The class is budgeted at the fabric, the window is  Trial path classes and hold cell ratio,
+     the fabric reads them 28.5 ps worse, so they                  -30 to +10 ps, the trial measures the ratio first,  run 062; the grade's fabric sign-off,
+     stand at -97 ps at 1000 ps before any lever                   and the slice closes them with +30 ps of its own    run 064
+E2   A 5% slice area allowance reopens a growth          Medium    The slice's cell area stays at most the released    ``cell_area_um2`` goal of the grade's
+     already rejected for this outline                             5,171.8 um2                                         slice sign-off, run 064
+E3   The cfg_clk paths lose 222 ps with no row in the    Low       The row is added, and the trial reports the class   Trial path classes, run 062
+     plan
+E4   Lowering the window in place, or building the       Low       The grade has its own SDC files, build folders and  Release run, byte-equal DEFs and
+     grade in the slice's folder, changes the slice                view names                                          netlists of releases 1.0 to 1.2
+     views that releases 1.0 to 1.2 read
+F1   The plan's ratio of 1.6 leaves the lever about      High      The trial measures the ratio on each engine         Run 062: ratio 2.7, engine inputs
+     13 ps over the 97 ps it must return, and a -50 ps             input's worst paths and the slice's engine slack    +115.2 ps at the slice's sign-off
+     window had returned only 30 ps of setup                       at -30 ps before any other change
+F2   The FF lead (-22.9 ps measured) leaves 7 ps of the  High      The own clock check holds every slice to -30 ps at  Own clock check at SS and FF and the
+     30 ps hold window, and any guard band costs setup             FF, and the fabric's sign-off times the engine      fabric's FF hold, run 064
+                                                                   inputs' hold at FF as built
+F3   The SS window is not held by construction: the      Medium    Section 14.3 gives the window as the H-tree's       Own clock check, run 064
+     slices' own spread (15 ps), half a tap step and               spread, half a step and the SS to FF shift, and
+     the SS to FF shift add to about 35 ps                         the own check enforces it on every slice
+F4   SLVT on the engine inputs buys nothing at a         Medium    None needed: the engine inputs closed with the      SLVT shares, runs 062 and 064
+     hold-bound path, since every ps it saves at SS                narrower window alone. Of the grade slice's 3,212
+     comes back as FF hold delay                                   hold cells 2 are SLVT
+F5   A fault moving one register tap shifts the top's    Medium    The planted fault delays every slice by about       Planted fault of the grade's top,
+     mean by 2 ps and cannot fail the check                        50 ps on the H-tree's leaves, inside the release's  run 064
+                                                                   window and outside the grade's
+F6   The IR estimate scaled total power by 7.6%, but     Medium    Section 14.6 scales the measured drops of run 061   Sign-off ``ir`` and own summed IR drop,
+     the analysis holds the SRAMs fixed, so the logic              by the logic current (11%)                          run 064
+     current rises 11%
+F7   A top mean ahead of the slice's takes time from     Low       The constraints document is corrected. The engine   The fabric's sign-off, engine outputs,
+     the slice's engine outputs, the opposite of the               outputs come from registers and are timed at the    run 064
+     constraints document's sentence                               fabric as built
+F8   The scan ports' top share was given as 400 ps,      Low       Corrected to 100 ps outside and the wire, as in     The fabric's sign-off, run 064
+     but the top gives them 100 ps and the wire from               the release
+     the far slices the rest
+F9   The reset minimum, the ratio's name and the area    Low       Section 14 gives the minimum in cycles and ns at    Specification section 14
+     goal's rounding were unclear                                  1 GHz, names the ratio, and states the goal as the
+                                                                   released area rounded to 5,172 um2
+===  ==================================================  ========  ==================================================  =========================================

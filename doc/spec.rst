@@ -803,3 +803,205 @@ Top cell area            4,891 um2       release 1.1's top, at most
 Power (TT, workload)     308.7 mW        release 1.1, at most
 Setup and hold margins   as the fabric   the fabric's limits, unchanged
 =======================  ==============  =======================================
+
+14. Speed grade of 1 GHz
+========================
+
+The speed grade (release 1.3) lays out the slice and the compact
+derivative's top again for a 1000 ps core clock, with revision 2's RTL
+unchanged. The slice keeps its released outline, pins, macro places and
+power grid, and the top the compact derivative's outline, pins, bumps and
+band, so chip integration swaps the views without touching its floorplan.
+
+The grade is signed off at two levels, ``lcf_slice_1ghz`` and
+``lcf_fabric_1ghz``. The modules stay ``lcf_slice`` and ``lcf_fabric``, and
+the clocks, modes and port prefixes are unchanged. The grade has its own
+SDC files (Holme-LCF constraints document, section 6), build folders and
+hand-off view names (``lcf_slice_1ghz.*``, ``lcf_fabric_1ghz.*``), and no
+file that releases 1.0 to 1.2 read is changed.
+
+14.1 Clocks and limits
+----------------------
+
+``core_clk`` runs at 1000 ps (1 GHz) and ``cfg_clk`` at 2000 ps (500 MHz),
+still divided by two at the root. Scan shift stays at 100 MHz.
+
+The other limits hold in absolute terms, as listed in the table below.
+
+===========================  =============================================
+Limit                        Value
+===========================  =============================================
+Clock uncertainty            33 ps setup, 8 ps hold
+OCV derate                   5%
+Corners                      SS for setup, SS and FF for hold
+Port delays                  445 ps engine, 555 ps coprocessor, 1,000 ps
+                             AXI4-Lite
+Insertion delay              at most 595 ps (714 ps for cfg_clk)
+Skew across the hierarchy    within 100 ps
+SLVT share                   at most 28% of cells at each level
+IR drop                      1.0% slice and 2.0% top, within 3%
+Routing layers               as released
+Latency                      in cycles, as section 2.5
+Die area                     at most 143,500 um2
+===========================  =============================================
+
+14.2 Time per path class
+------------------------
+
+Every class timed against the core period loses the whole 111 ps, because
+no port budget scales with the period. Only the band buses keep their
+time, since the top's share of a registered boundary is fixed and the
+slice's share pays the 111 ps. The table below gives each class's time at
+both periods, as a slack where a run measured one.
+
+==============================  ========================  ================  ======================
+Path class                      At 900 MHz                At 1 GHz          Lever
+==============================  ========================  ================  ======================
+Engine inputs, pin to register  fabric +14.2 ps (run      fabric -97 ps     narrower clock window,
+                                060), slice +42.7 ps      before the lever  fewer hold delay cells
+Registered slice boundaries     678 ps                    567 ps            none expected
+Slice inside                    at least +212 ps before   about +101 ps     none expected
+                                the engine hold cells
+                                (run 042)
+Band buses                      400 ps top share          400 ps            repeaters as released
+Coprocessor ports               523 ps                    412 ps            east block registers
+                                                                            at the edge, SLVT
+core_clk to cfg_clk             1,078 ps                  967 ps            SLVT
+AXI4-Lite, cfg_clk to cfg_clk   1,189 and 2,189 ps        967 and 1,967 ps  SLVT
+==============================  ========================  ================  ======================
+
+The engine inputs decide the grade. They are budgeted at the fabric, whose
+sign-off reads them 28.5 ps worse than the slice's own sign-off, because the
+top removes no clock pessimism there (run 045). The AXI4-Lite and cfg_clk
+classes lose 222 ps, since their period is two core periods. Two classes
+have no row of their own: the engine outputs, which leave the slice from
+registers, and the clock gates' enables, which are timed with the top's
+core_clk registers. Both are reported by the trial and at sign-off.
+
+14.3 Clock window
+-----------------
+
+The engine budgets rest on a clock window, the top's mean register clock
+arrival against each slice's mean. The grade plans it from -30 ps (the top
+leads) to +10 ps (the top lags) at SS and FF. The release budgets allow
+-100 to +10 ps (Holme-LCF constraints document, section 3).
+
+The clock-tree stage aims the top's register taps and the divide flop's
+tap at the mean slice pin arrival plus the slice's insertion from its SS
+view, in whole 20 ps delay buffers, and never delays the slice pins. At SS
+the top's mean thus lands within half a step (10 ps) of the slices' mean.
+Each slice differs from that mean by its place on the H-tree (slices 3 and
+7 are about 15 ps late), and at FF the top's buffers speed up more than the
+slices' trees, so the top leads. The window is therefore not held by
+construction alone: it is the H-tree's spread, half a tap step and the
+shift from SS to FF, about 15 + 10 + 10 ps, and the own clock check holds
+every slice to it. The window measured on the compact derivative by the own
+clock check in run 061 is listed in the table below.
+
+======  ====================================  ===============
+Corner  Top's mean against each slice's       Planned window
+======  ====================================  ===============
+SS      -15.0 ps (slices 3 and 7) to +6.0 ps  -30 to +10 ps
+FF      -22.9 to -4.7 ps                      -30 to +10 ps
+======  ====================================  ===============
+
+The own clock check enforces the window on the grade at SS and FF. The
+slice then repairs hold against data at most 30 ps ahead of its mean, and
+the grade's slice constraints give the engine inputs a minimum input delay
+of -30 ps (-100 ps in the release). The maximum input and output delays of
+the engine ports stay 475 ps, the 445 ps outside plus 30 ps for the top's
+port buffer and wire.
+
+Hold then needs about 70 ps less delay at FF. Run 043 measured 105 ps of
+FF hold delay costing at least 170 ps of SS setup, a ratio of 1.6, so the
+saving was planned at about 110 ps at SS against the 97 ps needed. The
+trial (run 062) measured the ratio on each engine input's worst paths of
+the released slice: 321 ps of hold cells on the SS setup path for every
+120 ps on the FF hold path, a ratio of 2.7, because one chain of hold cells
+serves several inputs and lies on the setup path of each. If the engine
+inputs still missed, the next lever would be a lag held to +5 ps by finer
+tap steps. The slice must close its engine inputs with at least +30 ps of
+its own sign-off, to cover the fabric's reading of the same paths.
+
+The lead at FF (up to 22.9 ps measured) leaves 7 ps of the 30 ps hold
+window, and the slice's hold margin of 5 ps comes on top. The top keeps its
+engine nets as placed and adds no hold delay to them, so a lead past the
+window is corrected in the top's tree, by finer tap steps, and the own clock
+check fails any layout that shows it.
+
+14.4 Threshold voltages and area
+--------------------------------
+
+The released slice has 0.5% SLVT cells (run 050) and the compact top 9.1%
+(run 061). Synthesis and repair at 1 GHz draw on LVT and SLVT together. The
+share is read from the placed netlist, and SLVT is kept to the cones that
+miss, inside 28% at each level.
+
+The slice's cell area stays at most the released 5,171.8 um2 (run 043),
+which routed is 57.1% of the outline against the 53% it was sized for. A
+growth of 249 um2 was discarded for that reason (Holme-LCF constraints
+document, section 3). Any sizing is paid from the hold cells that the
+narrower window frees, about 60 um2. The top's cell area is at most
+4,873 um2, 5% above the compact derivative's 4,641 um2 (run 060).
+
+14.5 Parasitic correlation
+--------------------------
+
+Closure at 1 GHz leaves little margin. Before closure the flow's extraction
+is therefore compared with sign-off's on the compact derivative's routed
+layout, on the clock trunk stages and a sample of signal nets by layer. Run
+060 read each trunk stage 2 to 4 ps faster in the flow than in sign-off.
+The grade's flow runs with the correlated values.
+
+Per-port hold margins stay only where the correlated flow still misses
+sign-off. The compact derivative's 20 ps margin (section 13.4) stays in
+release 1.2 as released. The measured result is recorded in run 063.
+
+14.6 Power and IR drop
+----------------------
+
+Logic power scales with the clock, and the 64 SRAMs are taken at a fixed
+1.5 mW each (96 mW). The workload's 308.5 mW at TT (run 060) becomes about
+212 x 1.11 + 96 = 332 mW, 7.6% more. The drop analysis also holds the SRAMs
+fixed, so the logic current rises by 11%, and more where repair adds SLVT
+cells. Scaled from the compact derivative's measured drops (run 061: 1.40%
+in the top, 1.99% summed), the grade's are expected near 1.56% in the top
+and 2.2% summed, inside the shares of section 9.
+
+14.7 Goals
+----------
+
+The grade's goals are listed in the table below. They come on top of the
+limits of section 14.1.
+
+=======================  ==============  =======================================
+Figure                   Goal            Reason
+=======================  ==============  =======================================
+Slice cell area          5,172 um2       the released slice's 5,171.8 um2
+Top cell area            4,873 um2       5% above the compact top, at most
+Power (TT, workload)     345 mW          332 mW expected, at most
+Die area                 143,500 um2     the compact outline, a limit
+=======================  ==============  =======================================
+
+Each level has a planted fault of its own. The grade's slice built with the
+released 900 MHz SDC must fail sign-off's constraint check. The top's clock
+tree with one register tap moved out of the window must fail the own clock
+check.
+
+Each reset keeps its minimum of 8 cycles of its own clock (section 6.3),
+which is 8.0 ns for ``core_rst_n`` and 16.0 ns for ``cfg_rst_n`` at the
+grade's clocks. The testbench is unchanged and runs at its default period
+of 1.111 ns, so its reset lengths are the release's.
+
+14.8 Order
+----------
+
+The grade starts with a trial. Both levels are synthesized and placed at
+1 GHz with LVT and SLVT, and the top is globally routed. The trial counts
+the failing endpoints by the classes of section 14.2, with the worst slack
+of each and the SLVT share of each level, and measures the ratio of the
+hold cells' SS setup delay to their FF hold delay on the engine inputs.
+
+The correlation of section 14.5 follows, then the full flow of both levels.
+If three different, well-founded attempts miss 1 GHz, the best period
+reached is listed with its limiting path.
