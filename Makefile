@@ -13,10 +13,12 @@ include tools/equiv.mk tools/sim.mk
 -include flow/lcf_fabric/fabric.mk
 -include flow/lcf_fabric/rev2.mk
 -include flow/lcf_fabric/compact.mk
+-include flow/speed_grade.mk
 -include flow/handoff.mk
 include model/model.mk
 include scripts/own_checks.mk
 include scripts/report.mk
+-include scripts/correlation.mk
 
 .PHONY: FORCE slice-synth slice-floorplan slice-place slice-abstract ci-slice test-ci-checks \
         slice-picture slice-early slice-cts test-withdrawn-macro slice-route slice-eco slice-final slice-gds
@@ -43,7 +45,11 @@ LAYOUT_ENV = SCAN_EN_FREE=1 PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)
              DONT_USE_CELLS='$(DONT_USE_CELLS)' HOLD_CELLS='$(HOLD_CELLS)' TAP_CELL='$(TAP_CELL)' \
              SCAN_FLOP='$(SCAN_FLOP)' SCAN_OUT_BUFFER='$(PORT_DRIVER)' PORT_BUFFER='$(PORT_DRIVER)' SCAN_NOT_LAST='*stage_1*' \
              DESIGN=$(SLICE) SDC='$(SLICE_SDC)' RESULTS=$(SLICE_DIR) REPORTS=$(REPORTS) \
-             ABSTRACT=$(SLICE_DIR)/abstract
+             ABSTRACT=$(SLICE_DIR)/abstract$(if $(SLICE_PIN_SOURCE), PIN_SOURCE_DEF=$(SLICE_PIN_SOURCE))
+
+# A slice laid out again keeps the pins of a released floorplan's DEF.
+SLICE_PIN_SOURCE ?=
+SLICE_PIN_FILES   = $(if $(SLICE_PIN_SOURCE),flow/common/copy_pins.tcl $(SLICE_PIN_SOURCE))
 
 # GDS merge
 GDS_SCRIPT      := flow/common/gds.py
@@ -71,7 +77,7 @@ $(STAMPS)/synth.sha: FORCE
 	$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) flow/common/kit.mk tools/tools.mk,$(SLOW_LIB_FILES) $(MACRO_LIBS) $(DONT_USE_CELLS))
 
 $(STAMPS)/floorplan.sha: $(SLICE_DIR)/1_synth.v FORCE
-	$(call content_stamp,$< $(SLICE_SDC) $(COMMON_TCL) $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/pdn.tcl,$(LAYOUT_ENV))
+	$(call content_stamp,$< $(SLICE_SDC) $(COMMON_TCL) $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_PIN_FILES),$(LAYOUT_ENV))
 
 $(STAMPS)/place.sha: $(SLICE_DIR)/2_floorplan.odb FORCE
 	$(call content_stamp,$< $(SLICE_SDC) $(COMMON_TCL) $(SLICE_FLOW)/place.tcl,$(LAYOUT_ENV))
@@ -92,7 +98,7 @@ $(STAMPS)/gds.sha: $(SLICE_DIR)/6_final.def FORCE
 	$(call content_stamp,$< $(GDS_SCRIPT) $(GDS_CELLS),$(GDS_LEFS) $(GDS_ALLOW_EMPTY))
 
 $(STAMPS)/abstract.sha: $(SLICE_DIR)/6_final.odb FORCE
-	$(call content_stamp,$< constraints/$(SLICE).func.sdc $(COMMON_TCL) $(SLICE_FLOW)/views.tcl $(PNR_HOOKS),$(LAYOUT_ENV))
+	$(call content_stamp,$< $(SLICE_SDC) $(COMMON_TCL) $(SLICE_FLOW)/views.tcl $(PNR_HOOKS),$(LAYOUT_ENV))
 
 # ----------------------------------------------------------------------------
 # Slice stages
@@ -230,12 +236,13 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Each level is rebuilt to GDS, revision 2 is built on the released fabric
-# and the compact derivative from revision 2's sources. The sign-off
-# command judges the slice, then the fabric and revision 2 side by side,
-# then the derivative alone, since a third fabric run beside two would not
-# fit in memory. The project's own checks follow on the three fabric
-# layouts. A release passes --release, which fails on any open item.
+# Each level is rebuilt to GDS, revision 2 is built on the released fabric,
+# the compact derivative from revision 2's sources, and the 1 GHz grade's
+# slice and top after them. The sign-off command judges the two slices side
+# by side, then the fabric and revision 2, then the derivative and the
+# grade's top, two fabric runs at a time for their memory. The project's
+# own checks follow on the four fabric layouts. A release passes --release,
+# which fails on any open item.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 14
 SIGNOFF_HALF   = $(shell echo $$(( $(SIGNOFF_JOBS) / 2 )))
@@ -246,18 +253,24 @@ signoff:
 	$(MAKE) fabric-gds fabric-views
 	$(MAKE) rev2-gds rev2-report
 	$(MAKE) compact-gds
+	$(MAKE) slice-1ghz-gds slice-1ghz-abstract
+	$(MAKE) fabric-1ghz-gds fabric-1ghz-views
 	@status=0; \
-	signoff run signoff/lcf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_slice_full || status=1; \
-	signoff run signoff/lcf_fabric.toml -j $(SIGNOFF_HALF) $(SIGNOFF_FLAGS) --out build/signoff_fabric_full \
-	  > build/signoff_fabric_full.txt 2>&1 & fabric=$$!; \
-	signoff run signoff/lcf_fabric_rev2.toml -j $(SIGNOFF_HALF) $(SIGNOFF_FLAGS) --out build/signoff_rev2_full \
-	  > build/signoff_rev2_full.txt 2>&1 & rev2=$$!; \
-	wait $$fabric || status=1; wait $$rev2 || status=1; \
-	cat build/signoff_fabric_full.txt build/signoff_rev2_full.txt; \
-	signoff run signoff/lcf_fabric_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_compact_full || status=1; \
+	for pair in "lcf_slice:signoff_slice_full lcf_slice_1ghz:signoff_slice_1ghz_full" \
+	            "lcf_fabric:signoff_fabric_full lcf_fabric_rev2:signoff_rev2_full" \
+	            "lcf_fabric_compact:signoff_compact_full lcf_fabric_1ghz:signoff_fabric_1ghz_full"; do \
+	  pids=""; \
+	  for run in $$pair; do \
+	    signoff run signoff/$${run%%:*}.toml -j $(SIGNOFF_HALF) $(SIGNOFF_FLAGS) --out build/$${run#*:} \
+	      > build/$${run#*:}.txt 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for run in $$pair; do cat build/$${run#*:}.txt; done; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-rev2 || status=1; \
 	$(MAKE) --no-print-directory own-checks-compact || status=1; \
+	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
 	exit $$status
 
 release:

@@ -57,8 +57,11 @@ BUMP_SIZE_UM       := 16
 # ----------------------------------------------------------------------------
 # Corner settings
 # ----------------------------------------------------------------------------
+OWN_SLICE_VIEWS ?= build/lcf_slice/abstract
+OWN_SLICE_SDC   ?= constraints/lcf_slice.func.sdc
+
 corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)) $(MACRO_LIBS)
-slice_view  = build/lcf_slice/abstract/lcf_slice_$(if $(filter SS,$(1)),slow,fast).lib
+slice_view  = $(OWN_SLICE_VIEWS)/lcf_slice_$(if $(filter SS,$(1)),slow,fast).lib
 
 # $(1) corner, $(2) SDC, $(3) report
 flat_env = THREADS=$(OWN_THREADS) CORNER=$(1) LIB_FILES='$(call corner_libs,$(1))' \
@@ -140,7 +143,7 @@ ir_env = THREADS=$(OWN_THREADS) PLATFORM_DIR='$(PLATFORM_DIR)' CORNER=SS RAILS='
 
 $(OWN_DIR)/ir/lcf_slice.rpt: own-always
 	@mkdir -p $(@D)
-	@$(ir_env) LEVEL=lcf_slice INPUT_DB=$(OWN_SLICE_DB) SDC=constraints/lcf_slice.func.sdc LIB_FILES='$(call corner_libs,SS)' \
+	@$(ir_env) LEVEL=lcf_slice INPUT_DB=$(OWN_SLICE_DB) SDC=$(OWN_SLICE_SDC) LIB_FILES='$(call corner_libs,SS)' \
 	  FIXED_POWER='fakeram7_* $(SRAM_POWER_W)' SOURCES=straps REPORT=$@.tmp \
 	  $(call run_own_pnr,scripts/ir_standin.tcl,$(@D)/lcf_slice.log)
 	@mv $@.tmp $@

@@ -108,3 +108,64 @@ proc lcf::write_changes {before after file_name} {
   close $report
   return [expr {[llength $added] + [llength $resized] + [llength $moved] + [llength $removed]}]
 }
+
+# ----------------------------------------------------------------------------
+# Clock trunk derates
+# ----------------------------------------------------------------------------
+# Sign-off's extraction lumps each long trunk wire into one resistor, so each
+# trunk and H-tree stage reads slower there than here. A level that sets
+# derates scales the net delay of the top's trunk and H-tree nets after
+# extraction. Derates belong to a mode, so they are set under a scene of
+# each mode, before and after its constraints are read again, so that the
+# port budgets count from the registers that sign-off would pick.
+proc lcf::derate_clock_nets {derates} {
+  set groups [dict create \
+    trunk [get_nets -of_objects [concat [get_ports core_clk] [get_pins {clock_trunk_*/Y}]]] \
+    htree [get_nets -of_objects [get_pins {clock_h0_*/Y clock_h1_*/Y clock_h2_*/Y}]]]
+  dict for {group factors} $derates {
+    set nets [dict get $groups $group]
+    if {[llength $nets] == 0} {
+      error "clock derate: no $group nets"
+    }
+    dict for {side factor} $factors {
+      set_timing_derate -net_delay -$side $factor $nets
+    }
+    puts "clock derate: [llength $nets] $group nets, $factors"
+  }
+}
+
+# Modes for a level with derates, in place of lcf::load_modes. Each mode's
+# constraints are read once more after extraction and the derates, so that
+# its port budgets count from the registers that sign-off would pick. The
+# functional mode is read again before the shift mode exists, since the
+# arrival helper also counts a second mode's clocks at the registers.
+# Shift scenes are given as name and library variable, and a command given
+# as after_read runs right after each mode's last read, while the variables
+# that its SDC sets are still that mode's.
+proc lcf::load_modes_derated {func_sdc shift_sdc derates rules shift_scenes {after_read {}}} {
+  global macro_libs
+  read_sdc -mode func $func_sdc
+  set_propagated_clock [all_clocks]
+  pnr_hooks::extract $rules
+  lcf::derate_clock_nets $derates
+  read_sdc -mode func $func_sdc
+  set_propagated_clock [all_clocks]
+  lcf::derate_clock_nets $derates
+  if {$after_read ne ""} {
+    uplevel #0 $after_read
+  }
+
+  read_sdc -mode shift $shift_sdc
+  set_propagated_clock [all_clocks]
+  dict for {scene libraries} $shift_scenes {
+    define_scene $scene -mode shift -liberty [concat $::env($libraries) $macro_libs]
+  }
+  set_scene [lindex [dict keys $shift_scenes] 0]
+  lcf::derate_clock_nets $derates
+  read_sdc -mode shift $shift_sdc
+  set_propagated_clock [all_clocks]
+  lcf::derate_clock_nets $derates
+  if {$after_read ne ""} {
+    uplevel #0 $after_read
+  }
+}

@@ -12,7 +12,16 @@ source $::env(PNR_HOOKS)
 
 set reports $::env(REPORTS)
 set rules   $::env(PLATFORM_DIR)/rcx_patterns.rules
-set scenes  [lcf::load_modes $::env(SDC) $::env(SHIFT_SDC)]
+if {[llength $clock_net_derate] > 0} {
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  lcf::load_modes_derated $::env(SDC) $::env(SHIFT_SDC) $clock_net_derate $rules \
+    {shift_slow SLOW_LIB_FILES shift_fast FAST_LIB_FILES}
+  set_scene slow
+  set scenes {slow fast shift_slow shift_fast}
+} else {
+  set scenes [lcf::load_modes $::env(SDC) $::env(SHIFT_SDC)]
+}
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_LAYERS
 
 # M8 and M9 carry only supply straps, but extraction needs their resistance.

@@ -18,10 +18,13 @@ FABRIC_RTL   ?= $(addprefix rtl/,lcf_pkg.sv lcf_fabric.sv clock_root.sv clock_mu
                   reset_sequencer.sv reset_sync.sv request_xbar.sv response_xbar.sv \
                   round_robin.sv skid_buffer.sv axi_regs.sv event_counters.sv clock_gate.sv)
 FABRIC_COMMON_TCL := flow/common/setup.tcl flow/common/procs.tcl flow/common/scan.tcl
-# A derivative names its own settings file, read after the fabric's.
+# A derivative names its own settings file, read after the fabric's. A file
+# that it sources in turn is named in FABRIC_SETTINGS_BASE, for the stamps.
 FABRIC_SETTINGS ?=
-SETTINGS_TCL  := $(FABRIC_FLOW)/settings.tcl $(FABRIC_SETTINGS)
-FLOORPLAN_TCL := $(addprefix $(FABRIC_FLOW)/,settings.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl) $(FABRIC_SETTINGS)
+FABRIC_SETTINGS_BASE ?=
+SETTINGS_TCL  := $(FABRIC_FLOW)/settings.tcl $(FABRIC_SETTINGS_BASE) $(FABRIC_SETTINGS)
+FLOORPLAN_TCL := $(addprefix $(FABRIC_FLOW)/,settings.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl) \
+                 $(FABRIC_SETTINGS_BASE) $(FABRIC_SETTINGS)
 
 FABRIC_STAMPS  := $(FABRIC_DIR)/stamps
 FABRIC_LOGS    := $(FABRIC_DIR)/logs
@@ -39,11 +42,16 @@ SLICE_ROUTE_LEF := $(FABRIC_DIR)/lcf_slice.lef
 
 # Sign-off also needs the slice at TT, written here from the routed slice.
 SLICE_DB          ?= build/lcf_slice/6_final.odb
+SLICE_VIEW_SDC    ?= constraints/lcf_slice.func.sdc
 SLICE_TYPICAL_LIB := $(FABRIC_DIR)/lcf_slice_typical.lib
 TYPICAL_LIB_FILES := $(call cell_libs,LVT,TT) $(call logic_libs,SLVT,TT)
 
 # Placement is timed at SS alone. FF joins with the clock tree.
 FABRIC_CORNERS ?= slow
+
+# A top laid out again keeps the pins of a released floorplan's DEF.
+FABRIC_PIN_SOURCE ?=
+PIN_SOURCE_FILES   = $(if $(FABRIC_PIN_SOURCE),flow/common/copy_pins.tcl $(FABRIC_PIN_SOURCE))
 
 # The stage that the fill and final checks start from
 FABRIC_FINAL_FROM ?= 5_2_eco
@@ -55,7 +63,7 @@ FABRIC_ENV = SCAN_EN_FREE=1 PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)
              DONT_USE_CELLS='$(DONT_USE_CELLS)' TAP_CELL='$(TAP_CELL)' \
              SCAN_FLOP='$(SCAN_FLOP)' SCAN_OUT_BUFFER='$(PORT_DRIVER)' PORT_BUFFER='$(PORT_DRIVER)' SCAN_NOT_LAST='*stage_1*' \
              DESIGN=$(FABRIC) SDC='$(FABRIC_SDC)' RESULTS=$(FABRIC_DIR) REPORTS=$(FABRIC_REPORTS) \
-             $(if $(FABRIC_SETTINGS),FABRIC_SETTINGS=$(FABRIC_SETTINGS))
+             $(if $(FABRIC_SETTINGS),FABRIC_SETTINGS=$(FABRIC_SETTINGS))$(if $(FABRIC_PIN_SOURCE), PIN_SOURCE_DEF=$(FABRIC_PIN_SOURCE))
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -64,7 +72,7 @@ $(FABRIC_STAMPS)/synth.sha: FORCE
 	$(call content_stamp,$(FABRIC_RTL) $(FABRIC_SDC) $(SLICE_SLOW_LIB) $(SYNTH_SCRIPT) flow/common/kit.mk tools/tools.mk,$(SLOW_LIB_FILES) $(MACRO_LIBS) $(DONT_USE_CELLS))
 
 $(FABRIC_STAMPS)/floorplan.sha: $(FABRIC_DIR)/1_synth.v $(SLICE_ROUTE_LEF) FORCE
-	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_ROUTE_LEF) $(SLICE_SLOW_LIB) $(FABRIC_COMMON_TCL) $(FLOORPLAN_TCL),$(FABRIC_ENV))
+	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_ROUTE_LEF) $(SLICE_SLOW_LIB) $(FABRIC_COMMON_TCL) $(FLOORPLAN_TCL) $(PIN_SOURCE_FILES),$(FABRIC_ENV))
 
 $(FABRIC_STAMPS)/place.sha: $(FABRIC_DIR)/2_floorplan.odb FORCE
 	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/place.tcl,$(FABRIC_ENV))
@@ -107,13 +115,13 @@ $(SLICE_ROUTE_LEF): $(SLICE_LEF) $(FABRIC_FLOW)/slice_lef.py
 
 # The slice's database is read by content alone, so that no slice stage runs from here.
 $(FABRIC_STAMPS)/slice_typical.sha: FORCE
-	$(call content_stamp,$(SLICE_DB) constraints/lcf_slice.func.sdc $(FABRIC_FLOW)/slice_typical.tcl,$(TYPICAL_LIB_FILES))
+	$(call content_stamp,$(SLICE_DB) $(SLICE_VIEW_SDC) $(FABRIC_FLOW)/slice_typical.tcl,$(TYPICAL_LIB_FILES))
 
 $(SLICE_TYPICAL_LIB): $(FABRIC_STAMPS)/slice_typical.sha
 	@mkdir -p $(FABRIC_LOGS)
 	@echo "slice typical view: log $(FABRIC_LOGS)/slice_typical.log"
 	@SCAN_EN_FREE=1 PLATFORM_DIR='$(PLATFORM_DIR)' TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' \
-	  SDC=constraints/lcf_slice.func.sdc INPUT_DB=$(SLICE_DB) RESULTS=$(FABRIC_DIR) VIEW=$@ \
+	  SDC=$(SLICE_VIEW_SDC) INPUT_DB=$(SLICE_DB) RESULTS=$(FABRIC_DIR) VIEW=$@ \
 	  $(call run_pnr,$(FABRIC_FLOW)/slice_typical.tcl,$(FABRIC_LOGS)/slice_typical.log)
 
 $(FABRIC_DIR)/2_floorplan.odb: $(FABRIC_STAMPS)/floorplan.sha

@@ -39,13 +39,18 @@ proc widen_port_hold {extra_ps} {
   puts "fast hold: $count input ports held to $extra_ps ps more hold"
 }
 
-read_sdc -mode func $::env(SDC)
-set_propagated_clock [all_clocks]
-widen_port_hold $port_hold_extra_ps
-read_sdc -mode shift $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-widen_port_hold $port_hold_extra_ps
-define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIB_FILES) $macro_libs]
+if {[llength $clock_net_derate] > 0} {
+  lcf::load_modes_derated $::env(SDC) $::env(SHIFT_SDC) $clock_net_derate $rules \
+    {shift_fast FAST_LIB_FILES} {widen_port_hold $port_hold_extra_ps}
+} else {
+  read_sdc -mode func $::env(SDC)
+  set_propagated_clock [all_clocks]
+  widen_port_hold $port_hold_extra_ps
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  widen_port_hold $port_hold_extra_ps
+  define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIB_FILES) $macro_libs]
+}
 set scenes {fast shift_fast}
 set_scene fast
 

@@ -70,6 +70,10 @@ set trunk_inset_um        4.0
 # derivative that runs one
 set port_hold_extra_ps    0
 
+# Net delay derates of the trunk and H-tree nets in the ECO stages, by
+# group and side, where a derivative correlates its flow with sign-off
+set clock_net_derate      {}
+
 # ----------------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------------

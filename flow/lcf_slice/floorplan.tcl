@@ -91,39 +91,46 @@ source flow/lcf_slice/pdn.tcl
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Engine ports on the north edge, port 0 to 3 from west to east, each port's
-# request and response pins in one stretch.
-set port_span [expr {$width / 4}]
-for {set port 0} {$port < 4} {incr port} {
-  set begin [expr {$port * $port_span + 1.0}]
-  set end   [expr {($port + 1) * $port_span - 1.0}]
-  set_io_pin_constraint -region top:$begin-$end \
-    -pin_names [lcf::engine_port_pins $port]
+# A slice laid out again for another speed grade keeps the released pins,
+# copied from the released floorplan, so that the fabric takes either.
+if {[info exists ::env(PIN_SOURCE_DEF)]} {
+  source flow/common/copy_pins.tcl
+  lcf::copy_pins $::env(PIN_SOURCE_DEF)
+} else {
+  # Engine ports on the north edge, port 0 to 3 from west to east, each port's
+  # request and response pins in one stretch.
+  set port_span [expr {$width / 4}]
+  for {set port 0} {$port < 4} {incr port} {
+    set begin [expr {$port * $port_span + 1.0}]
+    set end   [expr {($port + 1) * $port_span - 1.0}]
+    set_io_pin_constraint -region top:$begin-$end \
+      -pin_names [lcf::engine_port_pins $port]
+  }
+
+  # The south edge is free only between the inner banks, since no pin may sit
+  # over a macro. The clock pin lies at its middle, at the same place in every
+  # copy of the slice, with the fill halves on the side of their banks. Each
+  # side is shared among its groups by their pin counts.
+  place_pin -pin_name core_clk -layer M5 -location [list $centre 0.1] \
+    -force_to_die_boundary
+
+  set south_begin [expr {2 * $bank_width + $bank_channel + 0.5}]
+  set south_end   [expr {$width - $south_begin}]
+
+  lcf::share_edge bottom $south_begin [expr {$centre - 0.5}] [list \
+    [lcf::ports {scan_en scan_in*}] \
+    [lcf::ports {miss_*}] \
+    [concat [lcf::bus_bits fill_data 0 63] [lcf::ports {fill_valid fill_entry* fill_beat*}]]]
+  lcf::share_edge bottom [expr {$centre + 0.5}] $south_end [list \
+    [lcf::bus_bits fill_data 64 127] \
+    [lcf::ports {stat_* ctl_* core_rst_n}] \
+    [lcf::ports {scan_out*}]]
+
+  # Pins are kept off the M5 straps, which run to both edges. A pin beside a
+  # strap's end left the router shorts and end-of-line faults at the edge.
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 \
+    -min_distance_in_tracks {*}[lcf::strap_exclusions M5 0.1]
 }
-
-# The south edge is free only between the inner banks, since no pin may sit
-# over a macro. The clock pin lies at its middle, at the same place in every
-# copy of the slice, with the fill halves on the side of their banks. Each
-# side is shared among its groups by their pin counts.
-place_pin -pin_name core_clk -layer M5 -location [list $centre 0.1] \
-  -force_to_die_boundary
-
-set south_begin [expr {2 * $bank_width + $bank_channel + 0.5}]
-set south_end   [expr {$width - $south_begin}]
-
-lcf::share_edge bottom $south_begin [expr {$centre - 0.5}] [list \
-  [lcf::ports {scan_en scan_in*}] \
-  [lcf::ports {miss_*}] \
-  [concat [lcf::bus_bits fill_data 0 63] [lcf::ports {fill_valid fill_entry* fill_beat*}]]]
-lcf::share_edge bottom [expr {$centre + 0.5}] $south_end [list \
-  [lcf::bus_bits fill_data 64 127] \
-  [lcf::ports {stat_* ctl_* core_rst_n}] \
-  [lcf::ports {scan_out*}]]
-
-# Pins are kept off the M5 straps, which run to both edges. A pin beside a
-# strap's end left the router shorts and end-of-line faults at the edge.
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 \
-  -min_distance_in_tracks {*}[lcf::strap_exclusions M5 0.1]
 
 # ----------------------------------------------------------------------------
 # Scan flops
