@@ -19,11 +19,14 @@ HANDOFF_FF_LIBS := $(FAST_LIB_FILES)
 # The fabric reads the slice's handed-off views, the slice its memories.
 # Revision 2 of the fabric and the compact derivative are handed off beside
 # revision 1 under their own names, with the fabric's design name and
-# constraints.
+# constraints. The 1 GHz grade keeps the design names, has constraints of
+# its own, and its top reads the grade's slice.
 # $(1) level, $(2) corner
-handoff_design = $(patsubst %_compact,%,$(patsubst %_rev2,%,$(1)))
-handoff_libs = $(HANDOFF_$(2)_LIBS) $(if $(filter lcf_fabric%,$(1)),$(HANDOFF)/lcf_slice.$(2).lib,$(MACRO_LIBS))
-handoff_lefs = $(CELL_LEFS) $(if $(filter lcf_fabric%,$(1)),$(HANDOFF)/lcf_slice.lef,$(MACRO_LEFS))
+handoff_design      = $(patsubst %_1ghz,%,$(patsubst %_compact,%,$(patsubst %_rev2,%,$(1))))
+handoff_constraints = $(if $(filter %_1ghz,$(1)),$(1),$(call handoff_design,$(1)))
+handoff_slice       = $(if $(filter %_1ghz,$(1)),lcf_slice_1ghz,lcf_slice)
+handoff_libs = $(HANDOFF_$(2)_LIBS) $(if $(filter lcf_fabric%,$(1)),$(HANDOFF)/$(call handoff_slice,$(1)).$(2).lib,$(MACRO_LIBS))
+handoff_lefs = $(CELL_LEFS) $(if $(filter lcf_fabric%,$(1)),$(HANDOFF)/$(call handoff_slice,$(1)).lef,$(MACRO_LEFS))
 
 # ----------------------------------------------------------------------------
 # Signed-off files, copied as they are
@@ -45,7 +48,17 @@ HANDOFF_FILES := lcf_slice.lef=build/lcf_fabric/lcf_slice.lef \
                  lcf_fabric_rev2.spef=build/signoff_rev2_full/parasitics/SS.spef \
                  lcf_fabric_compact.gds=build/lcf_fabric_compact/6_final.gds \
                  lcf_fabric_compact.v=build/lcf_fabric_compact/6_final.v \
-                 lcf_fabric_compact.spef=build/signoff_compact_full/parasitics/SS.spef
+                 lcf_fabric_compact.spef=build/signoff_compact_full/parasitics/SS.spef \
+                 lcf_slice_1ghz.lef=build/lcf_fabric_1ghz/lcf_slice.lef \
+                 lcf_slice_1ghz.SS.lib=build/lcf_slice_1ghz/abstract/lcf_slice_slow.lib \
+                 lcf_slice_1ghz.TT.lib=build/lcf_fabric_1ghz/lcf_slice_typical.lib \
+                 lcf_slice_1ghz.FF.lib=build/lcf_slice_1ghz/abstract/lcf_slice_fast.lib \
+                 lcf_slice_1ghz.gds=build/lcf_slice_1ghz/6_final.gds \
+                 lcf_slice_1ghz.v=build/lcf_slice_1ghz/6_final.v \
+                 lcf_slice_1ghz.spef=build/signoff_slice_1ghz_full/parasitics/SS.spef \
+                 lcf_fabric_1ghz.gds=build/lcf_fabric_1ghz/6_final.gds \
+                 lcf_fabric_1ghz.v=build/lcf_fabric_1ghz/6_final.v \
+                 lcf_fabric_1ghz.spef=build/signoff_fabric_1ghz_full/parasitics/SS.spef
 
 handoff_source = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_FILES)))
 HANDOFF_COPIES := $(foreach pair,$(HANDOFF_FILES),$(HANDOFF)/$(firstword $(subst =, ,$(pair))))
@@ -73,8 +86,8 @@ $(filter %.spef,$(HANDOFF_COPIES)): FORCE
 # ----------------------------------------------------------------------------
 # Stand-alone SDC, a file per level, mode and corner
 # ----------------------------------------------------------------------------
-HANDOFF_STAMP_FILES = build/$*/6_final.odb constraints/$(call handoff_design,$*).func.sdc constraints/$(call handoff_design,$*).shift.sdc \
-                      flow/handoff/sdc.tcl /opt/signoff/sdc.tcl
+HANDOFF_STAMP_FILES = build/$*/6_final.odb constraints/$(call handoff_constraints,$*).func.sdc \
+                      constraints/$(call handoff_constraints,$*).shift.sdc flow/handoff/sdc.tcl /opt/signoff/sdc.tcl
 
 $(HANDOFF)/stamps/%.sha: FORCE
 	@test -f build/$*/6_final.odb || { echo "handoff: build/$*/6_final.odb is missing"; exit 1; }
@@ -86,7 +99,7 @@ handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_C
 define handoff_sdc
 	@echo "handoff: $(1).$(2).$(3).sdc, log $(HANDOFF_LOGS)/$(1).$(2).$(3).sdc.log"
 	@CORNER=$(3) MODE=$(2) DESIGN=$(call handoff_design,$(1)) LIBS='$(4)' INPUT_DB=build/$(1)/6_final.odb SPEF=$(HANDOFF)/$(1).spef \
-	  SDC=constraints/$(call handoff_design,$(1)).$(2).sdc OUTPUT=$(HANDOFF)/$(1).$(2).$(3).sdc \
+	  SDC=constraints/$(call handoff_constraints,$(1)).$(2).sdc OUTPUT=$(HANDOFF)/$(1).$(2).$(3).sdc \
 	  $(call run_pnr,flow/handoff/sdc.tcl,$(HANDOFF_LOGS)/$(1).$(2).$(3).sdc.log)
 
 endef
@@ -111,15 +124,24 @@ $(call handoff_sdc_files,lcf_fabric_compact) &: $(HANDOFF)/stamps/lcf_fabric_com
 	@mkdir -p $(HANDOFF_LOGS)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,lcf_fabric_compact,$(mode),$(corner),$(call handoff_libs,lcf_fabric_compact,$(corner)))))
 
-# ----------------------------------------------------------------------------
-# Abstract of the derivative's top
-# ----------------------------------------------------------------------------
-# Chip integration places the derivative by its outline and pins.
-$(HANDOFF)/lcf_fabric_compact.lef: $(HANDOFF)/stamps/lcf_fabric_compact.sha flow/handoff/abstract.tcl
+$(call handoff_sdc_files,lcf_slice_1ghz) &: $(HANDOFF)/stamps/lcf_slice_1ghz.sha $(HANDOFF)/lcf_slice_1ghz.spef
 	@mkdir -p $(HANDOFF_LOGS)
-	@echo "handoff: lcf_fabric_compact.lef, log $(HANDOFF_LOGS)/lcf_fabric_compact.lef.log"
-	@INPUT_DB=build/lcf_fabric_compact/6_final.odb OUTPUT=$@.tmp \
-	  $(call run_pnr,flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/lcf_fabric_compact.lef.log)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,lcf_slice_1ghz,$(mode),$(corner),$(call handoff_libs,lcf_slice_1ghz,$(corner)))))
+
+$(call handoff_sdc_files,lcf_fabric_1ghz) &: $(HANDOFF)/stamps/lcf_fabric_1ghz.sha $(HANDOFF)/lcf_fabric_1ghz.spef \
+                                             $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lcf_slice_1ghz.$(corner).lib)
+	@mkdir -p $(HANDOFF_LOGS)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,lcf_fabric_1ghz,$(mode),$(corner),$(call handoff_libs,lcf_fabric_1ghz,$(corner)))))
+
+# ----------------------------------------------------------------------------
+# Abstracts of the derivative's and the grade's tops
+# ----------------------------------------------------------------------------
+# Chip integration places either top by its outline and pins.
+$(HANDOFF)/lcf_fabric_compact.lef $(HANDOFF)/lcf_fabric_1ghz.lef: $(HANDOFF)/%.lef: $(HANDOFF)/stamps/%.sha flow/handoff/abstract.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "handoff: $*.lef, log $(HANDOFF_LOGS)/$*.lef.log"
+	@INPUT_DB=build/$*/6_final.odb OUTPUT=$@.tmp \
+	  $(call run_pnr,flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/$*.lef.log)
 	@grep -q '^MACRO lcf_fabric$$' $@.tmp || { echo "handoff: $@ has no macro lcf_fabric"; exit 1; }
 	@mv $@.tmp $@
 
@@ -151,21 +173,23 @@ $(HANDOFF)/lcf_slice.sdc_check.log: $(call handoff_sdc_files,lcf_slice) $(HANDOF
 $(HANDOFF)/lcf_fabric.sdc_check.log: $(call handoff_sdc_files,lcf_fabric) $(HANDOFF)/lcf_slice.lef
 $(HANDOFF)/lcf_fabric_rev2.sdc_check.log: $(call handoff_sdc_files,lcf_fabric_rev2) $(HANDOFF)/lcf_slice.lef
 $(HANDOFF)/lcf_fabric_compact.sdc_check.log: $(call handoff_sdc_files,lcf_fabric_compact) $(HANDOFF)/lcf_slice.lef
+$(HANDOFF)/lcf_slice_1ghz.sdc_check.log: $(call handoff_sdc_files,lcf_slice_1ghz) $(HANDOFF)/lcf_slice_1ghz.SS.lib
+$(HANDOFF)/lcf_fabric_1ghz.sdc_check.log: $(call handoff_sdc_files,lcf_fabric_1ghz) $(HANDOFF)/lcf_slice_1ghz.lef
 
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-handoff: $(HANDOFF_COPIES) $(HANDOFF)/lcf_slice.sdc_check.log $(HANDOFF)/lcf_fabric.sdc_check.log \
-         $(HANDOFF)/lcf_fabric_rev2.sdc_check.log $(HANDOFF)/lcf_fabric_compact.sdc_check.log \
-         $(HANDOFF)/lcf_fabric_compact.lef
+HANDOFF_LEVELS := lcf_slice lcf_fabric lcf_fabric_rev2 lcf_fabric_compact lcf_slice_1ghz lcf_fabric_1ghz
+
+handoff: $(HANDOFF_COPIES) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).sdc_check.log) \
+         $(HANDOFF)/lcf_fabric_compact.lef $(HANDOFF)/lcf_fabric_1ghz.lef
 	@{ for pair in $(HANDOFF_FILES); do printf '%-26s copy of %s\n' $${pair%%=*} $${pair#*=}; done; \
-	   for level in lcf_slice lcf_fabric lcf_fabric_rev2 lcf_fabric_compact; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	     design=$${level%_rev2}; design=$${design%_compact}; \
+	   $(foreach level,$(HANDOFF_LEVELS),for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	     printf '%-30s written from build/%s/6_final.odb and constraints/%s.%s.sdc at %s\n' \
-	       $$level.$$mode.$$corner.sdc $$level $$design $$mode $$corner; done; done; done; \
-	   printf '%-30s written from build/lcf_fabric_compact/6_final.odb\n' lcf_fabric_compact.lef; } > $(HANDOFF)/sources.txt
-	@cat $(HANDOFF)/lcf_slice.sdc_check.log $(HANDOFF)/lcf_fabric.sdc_check.log $(HANDOFF)/lcf_fabric_rev2.sdc_check.log \
-	  $(HANDOFF)/lcf_fabric_compact.sdc_check.log
+	       $(level).$$mode.$$corner.sdc $(level) $(call handoff_constraints,$(level)) $$mode $$corner; done; done;) \
+	   for level in lcf_fabric_compact lcf_fabric_1ghz; do \
+	     printf '%-30s written from build/%s/6_final.odb\n' $$level.lef $$level; done; } > $(HANDOFF)/sources.txt
+	@cat $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).sdc_check.log)
 	@echo "handoff: $(HANDOFF), files listed in $(HANDOFF)/sources.txt"
 
 # Each case names an object that the slice lacks or holds a line that can't

@@ -39,6 +39,11 @@ step rev2_function   signoff run signoff/lcf_fabric_rev2.toml --only lock,design
 # Compact derivative: its lock, design and bench
 step compact_function signoff run signoff/lcf_fabric_compact.toml --only lock,design,bench --out build/ci/signoff_compact_function -j 8
 
+# 1 GHz grade: the lock and design of both levels, whose RTL and bench are
+# the slice's and revision 2's
+step slice_1ghz_design  signoff run signoff/lcf_slice_1ghz.toml  --only lock,design --out build/ci/signoff_slice_1ghz_design -j 8
+step fabric_1ghz_design signoff run signoff/lcf_fabric_1ghz.toml --only lock,design --out build/ci/signoff_fabric_1ghz_design -j 8
+
 # Four-state start-up of the fabric, and its bad case, in both revisions
 step xprop           make xprop
 step xprop_fault     make test-xprop
@@ -62,6 +67,8 @@ step slice_views     make slice-abstract
 step fabric_early    make fabric-early
 step compact_early   make compact-early
 step compact_floorplan make compact-floorplan-check
+step slice_1ghz_early  make slice-1ghz-early
+step fabric_1ghz_early make fabric-1ghz-early
 
 echo "ci: ${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
