@@ -19,6 +19,26 @@ lcf_fabric,setup_slack_ns,0.013624
 lcf_fabric,synth_cells,18652
 lcf_fabric,timed_endpoints,31226
 lcf_fabric,wire_length_um,880849
+lcf_fabric_1ghz,bench_beat_rate,0.453
+lcf_fabric_1ghz,bench_burst_result_rate,4
+lcf_fabric_1ghz,bench_cycles,3018
+lcf_fabric_1ghz,bench_lone_lookup_rate,0.437
+lcf_fabric_1ghz,bench_lookup_rate,1
+lcf_fabric_1ghz,bench_request_latency,6
+lcf_fabric_1ghz,bench_result_latency,8
+lcf_fabric_1ghz,cell_area_um2,4814.46
+lcf_fabric_1ghz,core_area_um2,141746
+lcf_fabric_1ghz,die_area_um2,143477
+lcf_fabric_1ghz,excepted_endpoints,8
+lcf_fabric_1ghz,exceptions,8
+lcf_fabric_1ghz,hold_slack_ns,0.001635
+lcf_fabric_1ghz,max_delays_ns,11
+lcf_fabric_1ghz,period_ns,1
+lcf_fabric_1ghz,power_mw,330.057
+lcf_fabric_1ghz,setup_slack_ns,0.052988
+lcf_fabric_1ghz,synth_cells,18446
+lcf_fabric_1ghz,timed_endpoints,31238
+lcf_fabric_1ghz,wire_length_um,701559
 lcf_fabric_compact,bench_beat_rate,0.453
 lcf_fabric_compact,bench_burst_result_rate,4
 lcf_fabric_compact,bench_cycles,3018
@@ -76,3 +96,20 @@ lcf_slice,setup_slack_ns,0.041454
 lcf_slice,synth_cells,24487
 lcf_slice,timed_endpoints,34136
 lcf_slice,wire_length_um,208281
+lcf_slice_1ghz,bench_beat_rate,0.5
+lcf_slice_1ghz,bench_burst_result_rate,4
+lcf_slice_1ghz,bench_lone_lookup_rate,0.436
+lcf_slice_1ghz,bench_lookup_rate,1
+lcf_slice_1ghz,bench_own_line_lookup_rate,1
+lcf_slice_1ghz,cell_area_um2,5114.81
+lcf_slice_1ghz,core_area_um2,12282.2
+lcf_slice_1ghz,die_area_um2,12282.2
+lcf_slice_1ghz,excepted_endpoints,0
+lcf_slice_1ghz,exceptions,2
+lcf_slice_1ghz,hold_slack_ns,0.008224
+lcf_slice_1ghz,period_ns,1
+lcf_slice_1ghz,power_mw,40.6128
+lcf_slice_1ghz,setup_slack_ns,0.129781
+lcf_slice_1ghz,synth_cells,24402
+lcf_slice_1ghz,timed_endpoints,34136
+lcf_slice_1ghz,wire_length_um,206631

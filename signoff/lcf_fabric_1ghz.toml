@@ -144,14 +144,14 @@ max    = 345
 # ----------------------------------------------------------------------------
 # Planted fault
 # ----------------------------------------------------------------------------
-# Every slice's clock some 50 ps late against the top's registers, inside
+# Every slice clocked 40 to 60 ps late against the top's registers, inside
 # the release's window and outside the grade's, which the own clock check
 # must find
 [[fault]]
 name    = "slices_behind_window"
-build   = "make fabric-1ghz-fault-build"
+patch   = "tests/cases/faults/fabric_1ghz_slices_late.patch"
 command = "make fabric-1ghz-fault-check"
 says    = "limits -30 to +10  FAIL"
-needs   = ["build/lcf_fabric_1ghz/6_final.odb", "build/lcf_fabric_1ghz/6_final.v", "build/lcf_slice_1ghz/6_final.odb",
-           "build/lcf_slice_1ghz/6_final.v", "build/lcf_slice_1ghz/abstract/lcf_slice_slow.lib",
-           "build/lcf_slice_1ghz/abstract/lcf_slice_fast.lib"]
+needs   = ["build/lcf_fabric_1ghz/6_final.odb", "build/lcf_fabric_1ghz/6_final.v", "build/lcf_fabric_1ghz/6_final.spef",
+           "build/lcf_slice_1ghz/6_final.v", "build/lcf_slice_1ghz/6_final.spef",
+           "build/lcf_slice_1ghz/abstract/lcf_slice_slow.lib", "build/lcf_slice_1ghz/abstract/lcf_slice_fast.lib"]

@@ -26,15 +26,6 @@ def late_slices(text):
     return text + "\n" + "\n".join(lines) + "\n"
 
 
-def slices_behind_window(text):
-    # Each H-tree leaf buffer set to 70 ps, about 50 ps over its own delay,
-    # puts the top's registers some 50 ps ahead of every slice: inside the
-    # release's 100 ps window, outside the 1 GHz grade's 30 ps.
-    lines = [f"set_assigned_delay -cell -from [get_pins clock_h2_{column}/A] "
-             f"-to [get_pins clock_h2_{column}/Y] 70" for column in range(4)]
-    return text + "\n" + "\n".join(lines) + "\n"
-
-
 def clock_slew_limit(text):
     return text + "\nset_max_transition -clock_path 10 [get_clocks core_clk]\n"
 
@@ -79,7 +70,7 @@ def ir_tripled(text):
 
 
 CASES = {function.__name__: function for function in
-         (late_clock, late_slices, slices_behind_window, clock_slew_limit, short_period, capture_hold_margin, slvt_logic,
+         (late_clock, late_slices, clock_slew_limit, short_period, capture_hold_margin, slvt_logic,
           scan_enable_low, ir_tripled)}
 
 if __name__ == "__main__":
