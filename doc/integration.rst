@@ -404,3 +404,72 @@ are those of section 8, since the slice is the released one. The module in
 the derivative's netlist is ``lcf_fabric``, so a chip takes the fabric or
 the derivative, not both.
 
+
+11. Speed grade of 1 GHz
+========================
+
+The 1 GHz grade is a faster bin of the compact derivative. Its slice
+(``lcf_slice_1ghz``) and top (``lcf_fabric_1ghz``) are laid out again for a
+1000 ps ``core_clk``, with the function of revision 2, and keep the module
+names ``lcf_slice`` and ``lcf_fabric``. The slice keeps the released
+slice's outline, pins, macro places and grid, and the top keeps the
+derivative's outline, pins, bumps and band, so a chip swaps the grade's
+views in without a change to its floorplan. Everything in section 10 holds
+for the grade except what this section gives. Its figures are those of run
+064.
+
+11.1 Clocks
+-----------
+
+``core_clk`` runs at 1000 ps and ``cfg_clk``, divided by two at the root, at
+2000 ps. Scan shift stays at 10 ns. The port budgets of section 5 are
+unchanged in ps, so each port leaves 111 ps less inside the fabric. The
+registers of both levels arrive 449.6 to 489.7 ps after the ``core_clk``
+pin at SS, with 40.1 ps of skew at SS and 56.7 ps at FF. The mean
+latencies that the grade's port budgets count from are listed in the table
+below (ps, from the grade's hand-off SDC). They lie 2 to 3 ps later than the
+derivative's.
+
+==============  =====  ======  ======  ======  ==========
+Clock           Mode   SS      TT      FF      Tolerance
+==============  =====  ======  ======  ======  ==========
+``core_clk``    func   435.5   343.4   292.8   +/- 50
+``cfg_clk``     func   444.8   332.8   269.9   +/- 50
+``core_clk``    shift  436.0   343.5   292.7   +/- 50
+==============  =====  ======  ======  ======  ==========
+
+Inside the grade, the top's mean register arrival stays between 30 ps ahead
+of and 10 ps behind each slice's mean at SS and FF, since the slice repairs
+the engine inputs' hold only for a 30 ps lead. Run 064 measured -11.4 to
++1.6 ps at SS and -20.2 to -7.7 ps at FF. A chip that uses the grade's top
+uses its slice too: the released slice holds those inputs for the release's
+100 ps window, and the grade's slice for 30 ps.
+
+11.2 Power
+----------
+
+The bumps are those of section 10.3. The drops are listed in the table
+below (% of 0.70 V at TT).
+
+=====  ======  ===========  ===========  =====================
+Level  Share   VDD          VSS          Run
+=====  ======  ===========  ===========  =====================
+Slice  1.0%    0.63%        0.68%        064
+Top    2.0%    1.50%        1.41%        064
+Sum    3.0%    2.13%        2.09%        064, own checks
+=====  ======  ===========  ===========  =====================
+
+Power on the fabric's workload at 1000 ps is 330.06 mW at TT (run 064, an
+estimate), of which the eight slices draw 324.90 mW.
+
+11.3 Hand-off views
+-------------------
+
+``make handoff`` writes the grade's views under its own names: for the
+slice ``lcf_slice_1ghz.lef`` (abstract), ``lcf_slice_1ghz.SS.lib``, ``.TT.lib``
+and ``.FF.lib``, GDS, final netlist, SPEF and the SDC of both modes at each
+corner; for the top ``lcf_fabric_1ghz.gds`` with the grade's slice merged,
+final netlist, SPEF, the SDC of both modes at each corner and an abstract
+LEF. The SDC files are written from the grade's own constraints. The cell
+names inside are ``lcf_slice`` and ``lcf_fabric``, as in the releases, so a
+chip takes one grade at a time.
