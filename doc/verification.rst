@@ -464,3 +464,41 @@ Planted fault                    ``release_outline``: the derivative's floorplan
 
 The four-state check was not run on a netlist of the derivative, because
 it runs on RTL, which is revision 2's.
+
+7. Speed grade of 1 GHz
+=======================
+
+The grade's slice has the released slice's RTL and bench, and its top
+revision 2's, so its sign-off runs those benches on the grade's own
+synthesis and final netlists. The benches stay locked: they run at their
+default period of 1.111 ns, except the workload run that gives the power
+activity, which sign-off runs at 1.0 ns (``power.workload``). No check that
+judges the grade was changed for it.
+
+What runs on the grade is listed in the table below.
+
+===============================  ==========================================================
+Check                            Runs on
+===============================  ==========================================================
+Bench, coverage, mutants         The slice's RTL and revision 2's RTL, in the grade's two
+                                 sign-off runs
+Gate-level bench (``gatesim``)   The grade's synthesized and final netlists of both levels
+Equivalence, RTL match           Each final netlist against its synthesis and the RTL
+Frozen                           Ports, pins, pin order and outline against the released
+                                 slice and the compact derivative's top
+Scan shift                       All 136 chains of the grade's final netlists
+                                 (``make own-checks-1ghz``)
+Flat timing, clock tree with     The grade's layout with its sign-off runs' parasitics
+the 30 ps window, SLVT, summed   (``make own-checks-1ghz``)
+IR drop
+Planted faults                   ``released_clock``: the grade's slice with the released
+                                 1111 ps clock and -100 ps engine window must fail the
+                                 constraint check. ``slices_behind_window``: every slice
+                                 clocked 40 to 60 ps late must fail the own clock check's
+                                 30 ps window
+===============================  ==========================================================
+
+Both faults were caught in run 064. The clock check's window was also seen
+to fail on a correct layout timed with placement estimates in place of
+extracted parasitics (the top led two slices by 35.5 ps at FF), which is why
+the top's fault is judged on the flow's final extraction.
