@@ -68,6 +68,19 @@ both levels again in one make.
 3. Against release 1.2
 ======================
 
+Sign-off's worst setup and hold slack by mode and corner are listed in the
+table below (ps), for release 1.2 (the released slice and the compact top)
+and the grade.
+
+======================  ==============  ==============  ==============  ==============
+Mode and corner         Slice, 1.2      Slice, grade    Top, 1.2        Top, grade
+======================  ==============  ==============  ==============  ==============
+func SS setup / hold    +42.7 / +25.0   +129.8 / +24.2  +14.2 / +30.5   +53.0 / +27.5
+func FF setup / hold    +303.3 / +7.2   +298.6 / +8.2   +301.6 / +6.7   +222.6 / +3.5
+shift SS setup / hold   +7401 / +25.0   +7547 / +24.2   +7255 / +30.5   +7346 / +1.6
+shift FF setup / hold   +7637 / +7.2    +7733 / +8.2    +7559 / +5.5    +7579 / +3.0
+======================  ==============  ==============  ==============  ==============
+
 The grade's figures against the release that it derives from are listed in
 the table below: the slice against release 1.0's slice (run 061) and the top
 against the compact derivative (runs 060 and 061). Timing is sign-off's
