@@ -60,3 +60,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
 062-grade-trial,2026-12-25,global route,13.6,0.0,-,0,-,30413,-
 063-grade-correlation,2026-12-25,signoff,33.9,0.0,8.8,0,-,-,4829.3
 064-grade-signoff,2026-12-25,signoff,53.0,0.0,1.6,0,0,35521,4814.5
+065-release-1-3,2026-12-25,signoff,53.0,0.0,1.6,0,0,35521,4814.5
