@@ -3,7 +3,7 @@
 # Four-state reset check of the fabric's control outputs
 # ============================================================================
 
-.PHONY: xprop test-xprop xprop-rev2 test-xprop-rev2
+.PHONY: xprop test-xprop xprop-rev2 test-xprop-rev2 xprop-rev3 test-xprop-rev3
 
 XPROP_DIR     := build/xprop
 XPROP_TB      := tests/xprop/lcf_fabric_xprop_tb.sv
@@ -106,4 +106,35 @@ test-xprop-rev2: $(XPROP_CELLS) rev2-sources
 	  echo "xprop case rev2_dropped_reset: failed, as it must"; \
 	else \
 	  echo "xprop case rev2_dropped_reset: exit $$status without the check's failure on axi_rresp, but must fail on it"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Revision 3
+# ----------------------------------------------------------------------------
+XPROP_REV3_DIR     := $(XPROP_DIR)/rev3
+XPROP_REV3_DESIGN   = $(addprefix $(REV3_SRC)/,$(XPROP_RTL))
+XPROP_REV3_TB       = $(REV3_SRC)/$(XPROP_TB)
+
+xprop-rev3: $(XPROP_CELLS) rev3-sources
+	@echo "xprop: $(XPROP_TOP) on $(words $(XPROP_REV3_DESIGN)) revision 3 design files"
+	@$(call xprop_run,$(XPROP_REV3_DIR),$(XPROP_REV3_DESIGN),$(XPROP_REV3_TB)); \
+	grep -q '^xprop: PASS' $(XPROP_REV3_DIR)/sim.log && test $$status -eq 0
+
+# A copy of the revision 3 RTL loses the reset of the write response code,
+# whose next state revision 3 changes, so axi_bresp is unknown until the
+# first write. The run must fail on the every-cycle monitor's message for
+# axi_bresp.
+XPROP_REV3_CASE_DIR := $(XPROP_DIR)/rev3_dropped_reset
+
+test-xprop-rev3: $(XPROP_CELLS) rev3-sources
+	@rm -rf $(XPROP_REV3_CASE_DIR) && mkdir -p $(XPROP_REV3_CASE_DIR)/rtl
+	@cp $(XPROP_REV3_DESIGN) $(XPROP_REV3_CASE_DIR)/rtl/
+	@python3 tests/cases/xprop/drop_reset.py $(REV3_SRC)/rtl/axi_regs.sv $(XPROP_REV3_CASE_DIR)/rtl/axi_regs.sv write_error
+	@$(call xprop_run,$(XPROP_REV3_CASE_DIR),$(addprefix $(XPROP_REV3_CASE_DIR)/,$(XPROP_RTL)),$(XPROP_REV3_TB)); \
+	if [ $$status -ne 0 ] && grep -q 'xprop: FAIL' $(XPROP_REV3_CASE_DIR)/sim.log && \
+	   grep -q 'xprop: axi_bresp bit' $(XPROP_REV3_CASE_DIR)/sim.log; then \
+	  grep -m3 -h 'xprop: axi_bresp bit' $(XPROP_REV3_CASE_DIR)/sim.log; \
+	  echo "xprop case rev3_dropped_reset: failed, as it must"; \
+	else \
+	  echo "xprop case rev3_dropped_reset: exit $$status without the check's failure on axi_bresp, but must fail on it"; exit 1; \
 	fi
