@@ -172,13 +172,14 @@ The master must hold its clock as stated in section 6.
 -------
 
 The registers are 32 bits wide at byte addresses, and the two low address
-bits are ignored. The map is the same in both revisions of the fabric, and
+bits are ignored. The map is the same in every revision of the fabric, and
 only the ID value differs. It is listed in the table below.
 
 ========================  ===========  =======  ======  ============  ==========================================
 Offset                    Name         Access   Domain  Reset         Fields
 ========================  ===========  =======  ======  ============  ==========================================
-0x000                     ID           RO       none    see below     Revision 1 0x4C434601, revision 2 0x4C434602
+0x000                     ID           RO       none    see below     Revision 1 0x4C434601, revision 2 0x4C434602,
+                                                                      revision 3 0x4C434603
 0x004                     CTRL         RW       cfg     0x000000FF    [7:0] slice_enable, bit s enables slice s
 0x008                     STATUS       RO, W1C  core    0             [7:0] stale_beat, slice s dropped a beat
 0x00C                     COUNT_CLEAR  WO       core    none          Writing bit 0 as 1 clears every counter
@@ -188,8 +189,8 @@ Offset                    Name         Access   Domain  Reset         Fields
 Every other word address is unmapped: 0x010 to 0x0FC, offsets 0x18 and
 0x1C of each slice's COUNT window (0x118, 0x11C, 0x138, 0x13C and so on up
 to 0x1F8 and 0x1FC), and 0x200 to 0xFFC. A write to a read-only register
-(ID, COUNT) is mapped and ignored. A read of COUNT_CLEAR is mapped and
-returns 0.
+(ID, COUNT) is mapped and ignored, and from revision 3 it answers SLVERR. A
+read of COUNT_CLEAR is mapped and returns 0.
 
 5.2 Responses
 -------------
@@ -198,17 +199,18 @@ The response of each access is listed in the table below. A response is
 decided by the word address alone, so neither ``axi_wstrb``, the data, a
 core reset nor the other channel changes it. The code is valid while
 ``axi_bvalid`` or ``axi_rvalid`` is high and holds until the response is
-taken. In revision 2 both codes read OKAY after a cfg reset until the first
-response of their channel.
+taken. From revision 2 both codes read OKAY after a cfg reset until the
+first response of their channel.
 
-=====================  ======================  ===========================================
-Access                 Revision 1              Revision 2
-=====================  ======================  ===========================================
-Read, mapped           OKAY (``2'b00``)        OKAY (``2'b00``)
-Read, unmapped         OKAY, data 0            SLVERR (``2'b10``), data 0
-Write, mapped          OKAY                    OKAY
-Write, unmapped        OKAY, ignored           SLVERR, ignored
-=====================  ======================  ===========================================
+==================================  ================  ===========================  ===========================
+Access                              Revision 1        Revision 2                   Revision 3
+==================================  ================  ===========================  ===========================
+Read, mapped                        OKAY (``2'b00``)  OKAY (``2'b00``)             OKAY (``2'b00``)
+Read, unmapped                      OKAY, data 0      SLVERR (``2'b10``), data 0   SLVERR (``2'b10``), data 0
+Write, CTRL, STATUS or COUNT_CLEAR  OKAY              OKAY                         OKAY
+Write, ID or COUNT                  OKAY, ignored     OKAY, ignored                SLVERR, ignored
+Write, unmapped                     OKAY, ignored     SLVERR, ignored              SLVERR, ignored
+==================================  ================  ===========================  ===========================
 
 A write and a read of one unmapped address in one cycle both answer SLVERR,
 each on its own channel. A cfg reset drops a response that has not been
@@ -334,8 +336,8 @@ Beats out of order, interleaved with       Accepted in any order. Each waiter is
 other lines                                beat is in
 AXI write and read of one register in one  The read returns the value before the write
 cycle
-AXI access to a core-domain register       Reads return 0, writes are ignored, responses are OKAY
-during a core reset                        (the address is mapped, so also in revision 2)
+AXI access to a core-domain register       Reads return 0 and writes are ignored. Each response is
+during a core reset                        the one that section 5.2 gives for its address
 Core reset with engines holding unread     The engines drop them (engine interface reset rule,
 results                                    section 7). The fabric restarts with 8 credits per port
 =========================================  ==========================================================

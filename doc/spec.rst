@@ -606,8 +606,8 @@ What the models cover is described in the Holme-LCF protocol models document.
 12. Revisions
 =============
 
-Two revisions of the fabric exist. They differ only in the AXI4-Lite
-registers, as listed in the table below. The slice is the same in both.
+Three revisions of the fabric exist. They differ only in the AXI4-Lite
+registers, as listed in the table below. The slice is the same in all three.
 
 ==========  ==============  ===================================================
 Revision    ID              Responses
@@ -617,6 +617,9 @@ Revision    ID              Responses
 2           ``0x4C434602``  An access to an unmapped word address answers
                             SLVERR. Unmapped reads still return 0 and unmapped
                             writes are still ignored
+3           ``0x4C434603``  As revision 2, and a write to a read-only register
+                            (ID or any COUNT word) answers SLVERR and is still
+                            ignored
 ==========  ==============  ===================================================
 
 The map and the response rules are given in the Holme-LCF interface, sections
@@ -626,6 +629,10 @@ the write response code while ``axi_bvalid`` is high. Both are cleared by a
 cfg reset and are scan flops in one of the top's own chains.
 Revision 2 is built as a functional ECO on the routed database of revision 1,
 as the Holme-LCF revision 2 functional ECO document describes.
+
+Revision 3 adds no register. Its write response register loads SLVERR for
+every write outside CTRL, STATUS and COUNT_CLEAR, where revision 2's loaded
+it only for unmapped words.
 
 13. Compact derivative
 ======================
