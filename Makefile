@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/equiv.mk tools/sim.mk
 -include flow/lcf_fabric/fabric.mk
 -include flow/lcf_fabric/rev2.mk
+-include flow/lcf_fabric/rev3.mk
 -include flow/lcf_fabric/compact.mk
 -include flow/speed_grade.mk
 -include flow/handoff.mk
@@ -45,11 +46,14 @@ LAYOUT_ENV = SCAN_EN_FREE=1 PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)
              DONT_USE_CELLS='$(DONT_USE_CELLS)' HOLD_CELLS='$(HOLD_CELLS)' TAP_CELL='$(TAP_CELL)' \
              SCAN_FLOP='$(SCAN_FLOP)' SCAN_OUT_BUFFER='$(PORT_DRIVER)' PORT_BUFFER='$(PORT_DRIVER)' SCAN_NOT_LAST='*stage_1*' \
              DESIGN=$(SLICE) SDC='$(SLICE_SDC)' RESULTS=$(SLICE_DIR) REPORTS=$(REPORTS) \
-             ABSTRACT=$(SLICE_DIR)/abstract$(if $(SLICE_PIN_SOURCE), PIN_SOURCE_DEF=$(SLICE_PIN_SOURCE))
+             ABSTRACT=$(SLICE_DIR)/abstract$(if $(SLICE_PIN_SOURCE), PIN_SOURCE_DEF=$(SLICE_PIN_SOURCE))$(if $(SLICE_LEAF_SINKS), CTS_LEAF_SINKS=$(SLICE_LEAF_SINKS))$(if $(SLICE_SLEW_LIMIT), SLEW_LIMIT_PS=$(SLICE_SLEW_LIMIT))
 
 # A slice laid out again keeps the pins of a released floorplan's DEF.
 SLICE_PIN_SOURCE ?=
 SLICE_PIN_FILES   = $(if $(SLICE_PIN_SOURCE),flow/common/copy_pins.tcl $(SLICE_PIN_SOURCE))
+
+# The clock tree starts from the placement, or from a stage between them
+SLICE_CTS_FROM ?= $(SLICE_DIR)/3_place.odb
 
 # GDS merge
 GDS_SCRIPT      := flow/common/gds.py
@@ -82,7 +86,7 @@ $(STAMPS)/floorplan.sha: $(SLICE_DIR)/1_synth.v FORCE
 $(STAMPS)/place.sha: $(SLICE_DIR)/2_floorplan.odb FORCE
 	$(call content_stamp,$< $(SLICE_SDC) $(COMMON_TCL) $(SLICE_FLOW)/place.tcl,$(LAYOUT_ENV))
 
-$(STAMPS)/cts.sha: $(SLICE_DIR)/3_place.odb FORCE
+$(STAMPS)/cts.sha: $(SLICE_CTS_FROM) FORCE
 	$(call content_stamp,$< $(SLICE_SDC) $(COMMON_TCL) $(SLICE_FLOW)/cts.tcl,$(LAYOUT_ENV))
 
 $(STAMPS)/route.sha: $(SLICE_DIR)/4_cts.odb FORCE
@@ -120,7 +124,7 @@ $(SLICE_DIR)/3_place.odb: $(STAMPS)/place.sha
 
 $(SLICE_DIR)/4_cts.odb: $(STAMPS)/cts.sha
 	@echo "clock tree: log $(LOGS)/4_cts.log"
-	@$(LAYOUT_ENV) INPUT_DB=$(SLICE_DIR)/3_place.odb $(call run_pnr,$(SLICE_FLOW)/cts.tcl,$(LOGS)/4_cts.log)
+	@$(LAYOUT_ENV) INPUT_DB=$(SLICE_CTS_FROM) $(call run_pnr,$(SLICE_FLOW)/cts.tcl,$(LOGS)/4_cts.log)
 
 $(SLICE_DIR)/5_route.odb: $(STAMPS)/route.sha
 	@echo "routing: log $(LOGS)/5_route.log"
@@ -164,6 +168,8 @@ slice-eco:       $(SLICE_DIR)/5_2_eco.odb
 slice-final:     $(SLICE_DIR)/6_final.odb
 slice-gds:       $(SLICE_DIR)/6_final.gds
 slice-abstract:  $(SLICE_DIR)/abstract/lcf_slice_slow.lib
+
+include flow/spares.mk
 
 # ----------------------------------------------------------------------------
 # CI
@@ -237,15 +243,16 @@ ci:
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 # Each level is rebuilt to GDS, revision 2 is built on the released fabric,
-# the compact derivative from revision 2's sources, and the 1 GHz grade's
-# slice and top after them. The sign-off command judges the two slices side
-# by side, then the fabric and revision 2, then the derivative and the
-# grade's top, two fabric runs at a time for their memory. The project's
-# own checks follow on the four fabric layouts. A release passes --release,
-# which fails on any open item.
+# the compact derivative from revision 2's sources, the 1 GHz grade's slice
+# and top after them, then the grade's base with spare cells and revision 3
+# on the base's routed top. The sign-off command judges the three slices
+# side by side, then the fabric, revision 2 and the derivative, then the
+# grade's top, the base's top and revision 3, three runs at a time. The
+# project's own checks follow on the six fabric layouts. A release passes
+# --release, which fails on any open item.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  ?= 14
-SIGNOFF_HALF   = $(shell echo $$(( $(SIGNOFF_JOBS) / 2 )))
+SIGNOFF_JOBS  ?= 15
+SIGNOFF_THIRD  = $(shell echo $$(( $(SIGNOFF_JOBS) / 3 )))
 
 .PHONY: signoff release
 signoff:
@@ -255,22 +262,27 @@ signoff:
 	$(MAKE) compact-gds
 	$(MAKE) slice-1ghz-gds slice-1ghz-abstract
 	$(MAKE) fabric-1ghz-gds fabric-1ghz-views
+	$(MAKE) slice-spare-gds slice-spare-abstract
+	$(MAKE) fabric-spare-gds fabric-spare-views
+	$(MAKE) rev3-gds rev3-synth rev3-report
 	@status=0; \
-	for pair in "lcf_slice:signoff_slice_full lcf_slice_1ghz:signoff_slice_1ghz_full" \
-	            "lcf_fabric:signoff_fabric_full lcf_fabric_rev2:signoff_rev2_full" \
-	            "lcf_fabric_compact:signoff_compact_full lcf_fabric_1ghz:signoff_fabric_1ghz_full"; do \
+	for set in "lcf_slice:signoff_slice_full lcf_slice_1ghz:signoff_slice_1ghz_full lcf_slice_1ghz_spare:signoff_slice_1ghz_spare_full" \
+	           "lcf_fabric:signoff_fabric_full lcf_fabric_rev2:signoff_rev2_full lcf_fabric_compact:signoff_compact_full" \
+	           "lcf_fabric_1ghz:signoff_fabric_1ghz_full lcf_fabric_1ghz_spare:signoff_fabric_1ghz_spare_full lcf_fabric_1ghz_rev3:signoff_fabric_1ghz_rev3_full"; do \
 	  pids=""; \
-	  for run in $$pair; do \
-	    signoff run signoff/$${run%%:*}.toml -j $(SIGNOFF_HALF) $(SIGNOFF_FLAGS) --out build/$${run#*:} \
+	  for run in $$set; do \
+	    signoff run signoff/$${run%%:*}.toml -j $(SIGNOFF_THIRD) $(SIGNOFF_FLAGS) --out build/$${run#*:} \
 	      > build/$${run#*:}.txt 2>&1 & pids="$$pids $$!"; \
 	  done; \
 	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  for run in $$pair; do cat build/$${run#*:}.txt; done; \
+	  for run in $$set; do cat build/$${run#*:}.txt; done; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-rev2 || status=1; \
 	$(MAKE) --no-print-directory own-checks-compact || status=1; \
 	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
+	$(MAKE) --no-print-directory own-checks-spare || status=1; \
+	$(MAKE) --no-print-directory own-checks-rev3 || status=1; \
 	exit $$status
 
 release:

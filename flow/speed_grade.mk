@@ -84,11 +84,12 @@ fabric-1ghz-early: fabric-1ghz-place fabric-1ghz-views
 GRADE_LEAD_LIMIT    := 30
 OWN_1GHZ_DIR        ?= build/own_checks_1ghz
 OWN_1GHZ_TOP_SIGNOFF ?= build/signoff_fabric_1ghz_full
+OWN_1GHZ_SLICE_SIGNOFF ?= build/signoff_slice_1ghz_full
 
 OWN_1GHZ_VARS = OWN_DIR=$(OWN_1GHZ_DIR) OWN_OUT=$(OWN_1GHZ_DIR) \
                 OWN_TOP_NETLIST=$(FABRIC_1GHZ_DIR)/6_final.v OWN_TOP_DB=$(FABRIC_1GHZ_DIR)/6_final.odb \
                 OWN_SLICE_NETLIST=$(SLICE_1GHZ_DIR)/6_final.v OWN_SLICE_DB=$(SLICE_1GHZ_DIR)/6_final.odb \
-                OWN_TOP_SIGNOFF=$(OWN_1GHZ_TOP_SIGNOFF) OWN_SLICE_SIGNOFF=build/signoff_slice_1ghz_full \
+                OWN_TOP_SIGNOFF=$(OWN_1GHZ_TOP_SIGNOFF) OWN_SLICE_SIGNOFF=$(OWN_1GHZ_SLICE_SIGNOFF) \
                 OWN_SLICE_VIEWS=$(SLICE_1GHZ_DIR)/abstract OWN_SLICE_SDC=$(SLICE_1GHZ_SDC) \
                 OWN_FUNC_SDC=$(OWN_1GHZ_FUNC_SDC) OWN_SHIFT_SDC=constraints/$(FABRIC_1GHZ).shift.sdc \
                 OWN_CAPTURE_SDC=constraints/$(FABRIC_1GHZ).capture.sdc TOP_LEAD_LIMIT=$(GRADE_LEAD_LIMIT)

@@ -113,3 +113,20 @@ lcf_slice_1ghz,setup_slack_ns,0.129781
 lcf_slice_1ghz,synth_cells,24402
 lcf_slice_1ghz,timed_endpoints,34136
 lcf_slice_1ghz,wire_length_um,206631
+lcf_slice_1ghz_spare,bench_beat_rate,0.5
+lcf_slice_1ghz_spare,bench_burst_result_rate,4
+lcf_slice_1ghz_spare,bench_lone_lookup_rate,0.436
+lcf_slice_1ghz_spare,bench_lookup_rate,1
+lcf_slice_1ghz_spare,bench_own_line_lookup_rate,1
+lcf_slice_1ghz_spare,cell_area_um2,5159.66
+lcf_slice_1ghz_spare,core_area_um2,12282.2
+lcf_slice_1ghz_spare,die_area_um2,12282.2
+lcf_slice_1ghz_spare,excepted_endpoints,0
+lcf_slice_1ghz_spare,exceptions,2
+lcf_slice_1ghz_spare,hold_slack_ns,0.009238
+lcf_slice_1ghz_spare,period_ns,1
+lcf_slice_1ghz_spare,power_mw,40.6217
+lcf_slice_1ghz_spare,setup_slack_ns,0.134247
+lcf_slice_1ghz_spare,synth_cells,24402
+lcf_slice_1ghz_spare,timed_endpoints,34136
+lcf_slice_1ghz_spare,wire_length_um,205896

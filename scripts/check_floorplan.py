@@ -441,8 +441,10 @@ def check_scan(design, macros, level, settings, stage):
         end, flops = chain_from(design, start, pins_of, masters)
         if end == f"scan_out[{chain}]" and flops > 0:
             stitched.append(flops)
+    # Spare flops (name prefix spare_) are no design register, join no chain
+    # and are held by the spare check instead.
     scan_flops = [name for name, component in design["components"].items()
-                  if "SI" in macros.get(component["master"], {}).get("pins", {})]
+                  if "SI" in macros.get(component["master"], {}).get("pins", {}) and not name.startswith("spare_")]
     detail = f"{len(stitched)} of {rules['chains']} own chains stitched"
     if stitched:
         detail += f", {min(stitched)} to {max(stitched)} flops"

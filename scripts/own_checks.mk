@@ -189,6 +189,42 @@ own-scan: $(XPROP_CELLS)
 	test $$status -eq 0 && grep -q '^scan shift: PASS' $(OWN_SCAN_DIR)/sim.log
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The grade's base layouts with spares, final DEF where it exists, else the
+# spare stage's. The top reads the base slice's abstract for its blocks. An
+# ECO layout names the spares it used, one file a level, since both levels
+# number their groups from g00.
+.PHONY: own-spares test-own-spares
+
+OWN_SPARE_SLICE_DIR  ?= build/lcf_slice_1ghz_spare
+OWN_SPARE_TOP_DIR    ?= build/lcf_fabric_1ghz_spare
+final_or_spare        = $(firstword $(wildcard $(1)/6_final.def) $(1)/3_1_spare.def)
+OWN_SPARE_SLICE_DEF  ?= $(call final_or_spare,$(OWN_SPARE_SLICE_DIR))
+OWN_SPARE_TOP_DEF    ?= $(call final_or_spare,$(OWN_SPARE_TOP_DIR))
+OWN_SPARE_SLICE_LEF  ?= $(OWN_SPARE_SLICE_DIR)/abstract/lcf_slice.lef
+OWN_SPARE_SLICE_USED ?=
+OWN_SPARE_TOP_USED   ?=
+OWN_SPARE_LEVELS     ?= slice top
+SPARE_SLICE_REACH    := 20
+SPARE_TOP_REACH      := 40
+SPARE_LEFS            = $(CELL_LEFS) $(MACRO_LEFS)
+
+# $(1) level, $(2) DEF, $(3) reach in um, $(4) LEFs, $(5) used spares or empty
+spare_check = rm -f $(OWN_OUT)/spares_$(1).rpt; \
+  python3 scripts/spare_check.py --def $(2) --lef $(4) --reach $(3) $(if $(5),--used $(5)) \
+    --report $(OWN_OUT)/spares_$(1).rpt || status=1;
+
+own-spares:
+	@mkdir -p $(OWN_OUT)
+	@status=0; \
+	$(if $(filter slice,$(OWN_SPARE_LEVELS)),\
+	  $(call spare_check,slice,$(OWN_SPARE_SLICE_DEF),$(SPARE_SLICE_REACH),$(SPARE_LEFS),$(OWN_SPARE_SLICE_USED))) \
+	$(if $(filter top,$(OWN_SPARE_LEVELS)),\
+	  $(call spare_check,top,$(OWN_SPARE_TOP_DEF),$(SPARE_TOP_REACH),$(SPARE_LEFS) $(OWN_SPARE_SLICE_LEF),$(OWN_SPARE_TOP_USED))) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 OWN_CHECKS := own-clock-tree own-flat-timing own-slvt own-ir own-scan
@@ -239,3 +275,24 @@ test-own-checks: $(OWN_SPEFS) $(OWN_DIR)/ir/lcf_slice.rpt $(XPROP_CELLS)
 	@$(call expect_failure,ir_tripled,own-ir OWN_SLICE_IR=$(OWN_CASE_DIR)/ir_tripled.rpt,slice over)
 	@$(BREAK) scan_enable_low $(OWN_SLICE_NETLIST) $(OWN_CASE_DIR)/scan_enable_low.v
 	@$(call expect_failure,scan_enable_low,own-scan OWN_SCAN_LEVEL=slice OWN_SLICE_NETLIST=$(OWN_CASE_DIR)/scan_enable_low.v,scan shift: FAIL)
+
+# The cases break copies of the slice's spare stage DEF, which must pass
+# first, so that each case fails by its own fault alone. The box is the
+# slice's lower left 60 um square.
+SPARE_CASE_DEF  ?= $(OWN_SPARE_SLICE_DIR)/3_1_spare.def
+SPARE_FREE_DEF  ?= build/lcf_slice_1ghz/6_final.def
+SPARE_BOX       ?= 0 0 60 60
+BREAK_SPARES    := python3 tests/cases/spares/break_spares.py
+spare_case       = own-spares OWN_SPARE_LEVELS=slice OWN_SPARE_SLICE_DEF=$(1)
+
+test-own-spares:
+	@mkdir -p $(OWN_CASE_DIR)
+	@if $(MAKE) --no-print-directory $(call spare_case,$(SPARE_CASE_DEF)) OWN_OUT=$(OWN_CASE_DIR)/spare_clean \
+	     > $(OWN_CASE_DIR)/spare_clean.log 2>&1; then echo "case spare_clean: passed, as it must"; \
+	 else echo "case spare_clean: failed, log $(OWN_CASE_DIR)/spare_clean.log"; exit 1; fi
+	@$(BREAK_SPARES) remove_region $(SPARE_BOX) $(SPARE_CASE_DEF) $(OWN_CASE_DIR)/spare_remove_region.def --lef $(SPARE_LEFS)
+	@$(call expect_failure,spare_remove_region,$(call spare_case,$(OWN_CASE_DIR)/spare_remove_region.def),cells beyond. FAIL)
+	@$(BREAK_SPARES) flop_in_chain $(SPARE_CASE_DEF) $(OWN_CASE_DIR)/spare_flop_in_chain.def --lef $(SPARE_LEFS)
+	@$(call expect_failure,spare_flop_in_chain,$(call spare_case,$(OWN_CASE_DIR)/spare_flop_in_chain.def),_flop: .*joined a chain)
+	@$(call expect_failure,spare_free,$(call spare_case,$(SPARE_FREE_DEF)),no spare group in the DEF)
+	@$(call expect_failure,spare_missing_def,$(call spare_case,$(OWN_CASE_DIR)/none.def),spare cells: FAIL: FileNotFoundError)

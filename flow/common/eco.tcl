@@ -151,6 +151,7 @@ proc lcf::load_modes_derated {func_sdc shift_sdc derates rules shift_scenes {aft
   read_sdc -mode func $func_sdc
   set_propagated_clock [all_clocks]
   lcf::derate_clock_nets $derates
+  set ::lcf::loaded_mode func
   if {$after_read ne ""} {
     uplevel #0 $after_read
   }
@@ -165,7 +166,26 @@ proc lcf::load_modes_derated {func_sdc shift_sdc derates rules shift_scenes {aft
   read_sdc -mode shift $shift_sdc
   set_propagated_clock [all_clocks]
   lcf::derate_clock_nets $derates
+  set ::lcf::loaded_mode shift
   if {$after_read ne ""} {
     uplevel #0 $after_read
   }
+}
+
+# Hold reserve at the inputs whose hold sign-off reads thinnest, the
+# AXI4-Lite and scan inputs. Their minimum input delay is lowered by
+# extra_ps against the reference that the loaded mode's constraints give
+# them, so that repair leaves that much more hold behind for a later
+# metal-only change. The constraints themselves are unchanged.
+proc lcf::reserve_port_hold {extra_ps} {
+  set axi_inputs  [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
+  set scan_inputs [get_ports {scan_in*}]
+  if {$::lcf::loaded_mode eq "func"} {
+    set_input_delay {*}$::cfg_outside -min [expr {-$extra_ps}] $axi_inputs
+    set_input_delay {*}$::core_outside -min [expr {-$extra_ps}] $scan_inputs
+  } else {
+    set_input_delay {*}$::outside -min [expr {-$extra_ps}] $axi_inputs
+    set_input_delay {*}$::outside -min [expr {-$extra_ps}] $scan_inputs
+  }
+  puts "hold reserve: [expr {[llength $axi_inputs] + [llength $scan_inputs]}] inputs in $::lcf::loaded_mode held to $extra_ps ps more hold"
 }

@@ -15,8 +15,12 @@ set rules   $::env(PLATFORM_DIR)/rcx_patterns.rules
 if {[llength $clock_net_derate] > 0} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  set after_read {}
+  if {[info exists hold_reserve_ps]} {
+    set after_read {lcf::reserve_port_hold $hold_reserve_ps}
+  }
   lcf::load_modes_derated $::env(SDC) $::env(SHIFT_SDC) $clock_net_derate $rules \
-    {shift_slow SLOW_LIB_FILES shift_fast FAST_LIB_FILES}
+    {shift_slow SLOW_LIB_FILES shift_fast FAST_LIB_FILES} $after_read
   set_scene slow
   set scenes {slow fast shift_slow shift_fast}
 } else {

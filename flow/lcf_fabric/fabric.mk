@@ -53,6 +53,9 @@ FABRIC_CORNERS ?= slow
 FABRIC_PIN_SOURCE ?=
 PIN_SOURCE_FILES   = $(if $(FABRIC_PIN_SOURCE),flow/common/copy_pins.tcl $(FABRIC_PIN_SOURCE))
 
+# The stage that the clock tree starts from
+FABRIC_CTS_FROM ?= $(FABRIC_DIR)/3_place.odb
+
 # The stage that the fill and final checks start from
 FABRIC_FINAL_FROM ?= 5_2_eco
 
@@ -77,7 +80,7 @@ $(FABRIC_STAMPS)/floorplan.sha: $(FABRIC_DIR)/1_synth.v $(SLICE_ROUTE_LEF) FORCE
 $(FABRIC_STAMPS)/place.sha: $(FABRIC_DIR)/2_floorplan.odb FORCE
 	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/place.tcl,$(FABRIC_ENV))
 
-$(FABRIC_STAMPS)/cts.sha: $(FABRIC_DIR)/3_place.odb FORCE
+$(FABRIC_STAMPS)/cts.sha: $(FABRIC_CTS_FROM) FORCE
 	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/cts.tcl,$(FABRIC_ENV) slow fast)
 
 $(FABRIC_STAMPS)/shift_hold.sha: $(FABRIC_DIR)/4_cts.odb FORCE
@@ -137,7 +140,7 @@ $(FABRIC_DIR)/3_place.odb: $(FABRIC_STAMPS)/place.sha
 
 $(FABRIC_DIR)/4_cts.odb: $(FABRIC_STAMPS)/cts.sha
 	@echo "clock tree: $(FABRIC), log $(FABRIC_LOGS)/4_cts.log"
-	@$(FABRIC_ENV) CORNERS='slow fast' INPUT_DB=$(FABRIC_DIR)/3_place.odb \
+	@$(FABRIC_ENV) CORNERS='slow fast' INPUT_DB=$(FABRIC_CTS_FROM) \
 	  $(call run_pnr,$(FABRIC_FLOW)/cts.tcl,$(FABRIC_LOGS)/4_cts.log)
 
 # Shift mode clocks the cfg_clk registers through the bypass, so its hold

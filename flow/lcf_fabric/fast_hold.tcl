@@ -39,9 +39,13 @@ proc widen_port_hold {extra_ps} {
   puts "fast hold: $count input ports held to $extra_ps ps more hold"
 }
 
+set after_read {widen_port_hold $port_hold_extra_ps}
+if {[info exists hold_reserve_ps]} {
+  append after_read {; lcf::reserve_port_hold $hold_reserve_ps}
+}
 if {[llength $clock_net_derate] > 0} {
   lcf::load_modes_derated $::env(SDC) $::env(SHIFT_SDC) $clock_net_derate $rules \
-    {shift_fast FAST_LIB_FILES} {widen_port_hold $port_hold_extra_ps}
+    {shift_fast FAST_LIB_FILES} $after_read
 } else {
   read_sdc -mode func $::env(SDC)
   set_propagated_clock [all_clocks]

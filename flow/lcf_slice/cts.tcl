@@ -16,9 +16,15 @@ estimate_parasitics -placement
 # The skew limit holds the tree itself to about 10 ps, since the 5% derates
 # add some 22 ps more over an insertion of 230 ps at SS. A slightly sharper
 # slew aim at the leaves keeps the SRAM clock pins with the registers.
+# A layout may fix the sinks a leaf drives (CTS_LEAF_SINKS), where the
+# builder's own choice of leaves swings with small moves of the placement.
+set leaf_args {}
+if {[info exists ::env(CTS_LEAF_SINKS)]} {
+  set leaf_args [list -sink_clustering_size $::env(CTS_LEAF_SINKS)]
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew 15 -load_ratio 0.9
+  -max_skew 15 -load_ratio 0.9 {*}$leaf_args
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -14,6 +14,12 @@ set rules   $::env(PLATFORM_DIR)/rcx_patterns.rules
 set scenes  [lcf::load_modes $::env(SDC) $::env(SHIFT_SDC)]
 set_routing_layers -signal M2-M6 -clock M4-M6
 
+# A layout may hold slews under a limit of its own (SLEW_LIMIT_PS), below
+# the libraries', where sign-off's extraction reads a pin just over them.
+if {[info exists ::env(SLEW_LIMIT_PS)]} {
+  set_max_transition $::env(SLEW_LIMIT_PS) [current_design]
+}
+
 # ----------------------------------------------------------------------------
 # Extracted timing before repair
 # ----------------------------------------------------------------------------
