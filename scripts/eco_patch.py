@@ -236,11 +236,11 @@ class Netlist:
         return self.values[net]
 
 
-def endpoints(netlist):
+def endpoints(netlist, skip=()):
     """Functional inputs of registers, clock gates and macros, and output ports."""
     points = {}
     for name, (cell, pins) in netlist.instances.items():
-        if not SEQUENTIAL.match(cell):
+        if not SEQUENTIAL.match(cell) or name.startswith(skip):
             continue
         for pin, net in pins.items():
             if pin in netlist.outputs[cell] or pin in ("CLK", "SE", "SI"):
@@ -274,6 +274,13 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--prefix", default="rev2_")
+    parser.add_argument("--revision", default="2")
+    parser.add_argument("--skip", action="append", default=[],
+                        help="name prefix of routed cells that are not the design's, such as spares")
+    parser.add_argument("--keep", action="store_true", help="remove no released gate")
+    parser.add_argument("--inner", action="store_true", help="read no output port's net, whose pin may lie on an upper layer")
+    parser.add_argument("--merge", metavar="NOR2,NAND2,INV[,AOI22]",
+                        help="cells that join a changed input's released net with one routed net, where that suffices")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -284,13 +291,16 @@ def main():
 
     # Routed nets by their values
     routed_by_value = {}
-    candidates = [n for n in routed.driver if not routed.instances[routed.driver[n][0]][0].startswith(("FILL", "TAP", "DECAP"))]
+    skip = tuple(args.skip)
+    candidates = [n for n in routed.driver if not routed.instances[routed.driver[n][0]][0].startswith(("FILL", "TAP", "DECAP"))
+                  and not routed.driver[n][0].startswith(skip)
+                  and not (args.inner and routed.ports.get(n) == "output")]
     candidates += [p for p, d in routed.ports.items() if d == "input"]
     for net in sorted(candidates, key=lambda n: preference(routed, n)):
         routed_by_value.setdefault(routed.value(net), net)
 
     new_points = endpoints(new)
-    routed_points = endpoints(routed)
+    routed_points = endpoints(routed, skip)
     changed = []
     added_registers = []
     for point, net in sorted(new_points.items()):
@@ -317,6 +327,15 @@ def main():
             return routed_by_value[value]
         if net in new_nets:
             return new_nets[net]
+        if merge_cells and (~value & MASK) in routed_by_value:
+            # A routed net of the opposite values, behind one inverter
+            invert = f"merge_{len(order)}"
+            new_nets[net] = f"{args.prefix}n{len(new_nets)}"
+            new.instances[invert] = (merge_cells[2], {"A": "merge_a", "Y": net})
+            copied[invert] = f"{args.prefix}{len(copied)}"
+            order.append(invert)
+            connections[invert] = {"A": routed_by_value[~value & MASK]}
+            return new_nets[net]
         name, pin = new.driver[net]
         cell, pins = new.instances[name]
         if new.is_source(name) and name not in added_registers:
@@ -334,8 +353,101 @@ def main():
                     connections[name][p] = net_for(n)
         return new_nets[net]
 
+    # A changed input whose new values are its released net's values joined
+    # with those of one other routed net, by OR or by AND, takes that one
+    # gate (a NOR2 or NAND2 and an inverter) in place of a copied cone.
+    def merged(point):
+        old_net = routed_points[point]
+        old = routed.value(old_net)
+        target = new.value(new_points[point])
+        if old & ~target == 0:
+            gate, wanted = 0, lambda value: value & ~target == 0 and value | old == target
+        elif target & ~old == 0:
+            gate, wanted = 1, lambda value: target & ~value == 0 and value & old == target
+        else:
+            return None
+        found = next((net for value, net in routed_by_value.items() if wanted(value)), None)
+        if found is None and gate == 0 and len(merge_cells) > 3:
+            # Or the AND of two routed nets, as one AOI22 with the released net
+            extra = target & ~old
+            covering = [(value, net) for value, net in routed_by_value.items() if value & extra == extra]
+            pair = next(((a, b) for i, (va, a) in enumerate(covering) for vb, b in covering[i + 1:]
+                         if va & vb & ~target == 0), None)
+            if pair is not None:
+                join, invert = f"merge_{len(order)}", f"merge_{len(order) + 1}"
+                middle, result = f"merge_n{len(new_nets)}", f"merge_n{len(new_nets) + 1}"
+                new_nets[middle] = f"{args.prefix}n{len(new_nets)}"
+                new_nets[result] = f"{args.prefix}n{len(new_nets)}"
+                new.instances[join] = (merge_cells[3], {"A1": "a", "A2": "b", "B1": "c", "B2": "d", "Y": middle})
+                new.instances[invert] = (merge_cells[2], {"A": middle, "Y": result})
+                for name in (join, invert):
+                    copied[name] = f"{args.prefix}{len(copied)}"
+                    order.append(name)
+                connections[join] = {"A1": pair[0], "A2": pair[1], "B1": old_net, "B2": old_net}
+                connections[invert] = {"A": new_nets[middle]}
+                print(f"  merged {point[0]} {point[1]}: OR with the AND of {pair[0]} and {pair[1]}")
+                return new_nets[result]
+        if found is None:
+            # Else the smallest cone of the new synthesis that gives such a net
+            best = None
+            for net in new.driver:
+                if wanted(new.value(net)):
+                    size = cone_size(net, set())
+                    if size is not None and (best is None or size < best[0]):
+                        best = (size, net)
+            if best is None:
+                return None
+            found = net_for(best[1])
+        join_cell, invert_cell = merge_cells[gate], merge_cells[2]
+        join, invert = f"merge_{len(order)}", f"merge_{len(order) + 1}"
+        middle, result = f"merge_n{len(new_nets)}", f"merge_n{len(new_nets) + 1}"
+        new_nets[middle] = f"{args.prefix}n{len(new_nets)}"
+        new_nets[result] = f"{args.prefix}n{len(new_nets)}"
+        new.instances[join] = (join_cell, {"A": "merge_a", "B": "merge_b", "Y": middle})
+        new.instances[invert] = (invert_cell, {"A": middle, "Y": result})
+        for name in (join, invert):
+            copied[name] = f"{args.prefix}{len(copied)}"
+            order.append(name)
+        connections[join] = {"A": old_net, "B": found}
+        connections[invert] = {"A": new_nets[middle]}
+        print(f"  merged {point[0]} {point[1]}: {'OR' if gate == 0 else 'AND'} with {found}")
+        return new_nets[result]
+
+    def cone_size(net, seen, limit=40):
+        """Gates that copying a net's cone takes, or None past the limit."""
+        if new.value(net) in routed_by_value:
+            return 0
+        if merge_cells and (~new.value(net) & MASK) in routed_by_value:
+            return 1
+        if net not in new.driver:
+            return None
+        name = new.driver[net][0]
+        if new.is_source(name):
+            return None
+        if name in seen:
+            return 0
+        seen.add(name)
+        cell, pins = new.instances[name]
+        total = 1
+        for p, n in pins.items():
+            if p in outputs[cell]:
+                continue
+            size = cone_size(n, seen, limit)
+            if size is None:
+                return None
+            total += size
+            if total > limit:
+                return None
+        return total
+
+    merge_cells = args.merge.split(",") if args.merge else []
     reconnect = []
     for point in changed:
+        if point[0] != "port" and merge_cells:
+            result = merged(point)
+            if result is not None:
+                reconnect.append((point[0], point[1], result))
+                continue
         if point[0] == "port":
             buffer = routed.driver[point[1]][0]
             if not routed.instances[buffer][0].startswith("BUF"):
@@ -372,7 +484,7 @@ def main():
     for instance, pin, _ in reconnect:
         detached[routed.instances[instance][1][pin]] += 1
     removed = []
-    queue = list(detached)
+    queue = [] if args.keep else list(detached)
     while queue:
         net = queue.pop()
         if net not in routed.driver or net in routed.ports or net in used:
@@ -397,7 +509,7 @@ def main():
 
     with open(args.out, "w") as out:
         out.write("# " + "=" * 76 + "\n# " + args.out.split("/")[-1].removesuffix(".tmp") +
-                  "\n# Netlist patch of revision 2, written by eco_patch.py\n# " + "=" * 76 + "\n\n")
+                  f"\n# Netlist patch of revision {args.revision}, written by eco_patch.py\n# " + "=" * 76 + "\n\n")
         out.write(f"# {len(order)} cells added, {len(removed)} removed, {len(reconnect)} pins reconnected\n\n")
         out.write("# Cells of the changed cones\n")
         for name in order:
