@@ -246,13 +246,12 @@ ci:
 # the compact derivative from revision 2's sources, the 1 GHz grade's slice
 # and top after them, then the grade's base with spare cells and revision 3
 # on the base's routed top. The sign-off command judges the three slices
-# side by side, then the fabric, revision 2 and the derivative, then the
-# grade's top, the base's top and revision 3, three runs at a time. The
+# side by side, then the six tops two at a time: two fabric runs took up to
+# 41.9 GB of the machine's 47 GB (run 067), so a third does not fit. The
 # project's own checks follow on the six fabric layouts. A release passes
 # --release, which fails on any open item.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 15
-SIGNOFF_THIRD  = $(shell echo $$(( $(SIGNOFF_JOBS) / 3 )))
 
 .PHONY: signoff release
 signoff:
@@ -267,11 +266,12 @@ signoff:
 	$(MAKE) rev3-gds rev3-synth rev3-report
 	@status=0; \
 	for set in "lcf_slice:signoff_slice_full lcf_slice_1ghz:signoff_slice_1ghz_full lcf_slice_1ghz_spare:signoff_slice_1ghz_spare_full" \
-	           "lcf_fabric:signoff_fabric_full lcf_fabric_rev2:signoff_rev2_full lcf_fabric_compact:signoff_compact_full" \
-	           "lcf_fabric_1ghz:signoff_fabric_1ghz_full lcf_fabric_1ghz_spare:signoff_fabric_1ghz_spare_full lcf_fabric_1ghz_rev3:signoff_fabric_1ghz_rev3_full"; do \
-	  pids=""; \
+	           "lcf_fabric:signoff_fabric_full lcf_fabric_rev2:signoff_rev2_full" \
+	           "lcf_fabric_compact:signoff_compact_full lcf_fabric_1ghz:signoff_fabric_1ghz_full" \
+	           "lcf_fabric_1ghz_spare:signoff_fabric_1ghz_spare_full lcf_fabric_1ghz_rev3:signoff_fabric_1ghz_rev3_full"; do \
+	  pids=""; jobs=$$(( $(SIGNOFF_JOBS) / $$(echo $$set | wc -w) )); \
 	  for run in $$set; do \
-	    signoff run signoff/$${run%%:*}.toml -j $(SIGNOFF_THIRD) $(SIGNOFF_FLAGS) --out build/$${run#*:} \
+	    signoff run signoff/$${run%%:*}.toml -j $$jobs $(SIGNOFF_FLAGS) --out build/$${run#*:} \
 	      > build/$${run#*:}.txt 2>&1 & pids="$$pids $$!"; \
 	  done; \
 	  for pid in $$pids; do wait $$pid || status=1; done; \

@@ -20,11 +20,13 @@ HANDOFF_FF_LIBS := $(FAST_LIB_FILES)
 # Revision 2 of the fabric and the compact derivative are handed off beside
 # revision 1 under their own names, with the fabric's design name and
 # constraints. The 1 GHz grade keeps the design names, has constraints of
-# its own, and its top reads the grade's slice.
+# its own, and its top reads the grade's slice. The grade's base with spare
+# cells and its revision 3 read the grade's constraints, and both tops read
+# the base's slice.
 # $(1) level, $(2) corner
-handoff_design      = $(patsubst %_1ghz,%,$(patsubst %_compact,%,$(patsubst %_rev2,%,$(1))))
-handoff_constraints = $(if $(filter %_1ghz,$(1)),$(1),$(call handoff_design,$(1)))
-handoff_slice       = $(if $(filter %_1ghz,$(1)),lcf_slice_1ghz,lcf_slice)
+handoff_design      = $(patsubst %_1ghz,%,$(patsubst %_compact,%,$(patsubst %_rev2,%,$(patsubst %_spare,%,$(patsubst %_rev3,%,$(1))))))
+handoff_constraints = $(if $(filter %_1ghz %_1ghz_spare %_1ghz_rev3,$(1)),$(patsubst %_spare,%,$(patsubst %_rev3,%,$(1))),$(call handoff_design,$(1)))
+handoff_slice       = $(if $(filter %_1ghz_spare %_1ghz_rev3,$(1)),lcf_slice_1ghz_spare,$(if $(filter %_1ghz,$(1)),lcf_slice_1ghz,lcf_slice))
 handoff_libs = $(HANDOFF_$(2)_LIBS) $(if $(filter lcf_fabric%,$(1)),$(HANDOFF)/$(call handoff_slice,$(1)).$(2).lib,$(MACRO_LIBS))
 handoff_lefs = $(CELL_LEFS) $(if $(filter lcf_fabric%,$(1)),$(HANDOFF)/$(call handoff_slice,$(1)).lef,$(MACRO_LEFS))
 
@@ -58,7 +60,20 @@ HANDOFF_FILES := lcf_slice.lef=build/lcf_fabric/lcf_slice.lef \
                  lcf_slice_1ghz.spef=build/signoff_slice_1ghz_full/parasitics/SS.spef \
                  lcf_fabric_1ghz.gds=build/lcf_fabric_1ghz/6_final.gds \
                  lcf_fabric_1ghz.v=build/lcf_fabric_1ghz/6_final.v \
-                 lcf_fabric_1ghz.spef=build/signoff_fabric_1ghz_full/parasitics/SS.spef
+                 lcf_fabric_1ghz.spef=build/signoff_fabric_1ghz_full/parasitics/SS.spef \
+                 lcf_slice_1ghz_spare.lef=build/lcf_fabric_1ghz_spare/lcf_slice.lef \
+                 lcf_slice_1ghz_spare.SS.lib=build/lcf_slice_1ghz_spare/abstract/lcf_slice_slow.lib \
+                 lcf_slice_1ghz_spare.TT.lib=build/lcf_fabric_1ghz_spare/lcf_slice_typical.lib \
+                 lcf_slice_1ghz_spare.FF.lib=build/lcf_slice_1ghz_spare/abstract/lcf_slice_fast.lib \
+                 lcf_slice_1ghz_spare.gds=build/lcf_slice_1ghz_spare/6_final.gds \
+                 lcf_slice_1ghz_spare.v=build/lcf_slice_1ghz_spare/6_final.v \
+                 lcf_slice_1ghz_spare.spef=build/signoff_slice_1ghz_spare_full/parasitics/SS.spef \
+                 lcf_fabric_1ghz_spare.gds=build/lcf_fabric_1ghz_spare/6_final.gds \
+                 lcf_fabric_1ghz_spare.v=build/lcf_fabric_1ghz_spare/6_final.v \
+                 lcf_fabric_1ghz_spare.spef=build/signoff_fabric_1ghz_spare_full/parasitics/SS.spef \
+                 lcf_fabric_1ghz_rev3.gds=build/lcf_fabric_1ghz_rev3/6_final.gds \
+                 lcf_fabric_1ghz_rev3.v=build/lcf_fabric_1ghz_rev3/6_final.v \
+                 lcf_fabric_1ghz_rev3.spef=build/signoff_fabric_1ghz_rev3_full/parasitics/SS.spef
 
 handoff_source = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_FILES)))
 HANDOFF_COPIES := $(foreach pair,$(HANDOFF_FILES),$(HANDOFF)/$(firstword $(subst =, ,$(pair))))
@@ -133,11 +148,27 @@ $(call handoff_sdc_files,lcf_fabric_1ghz) &: $(HANDOFF)/stamps/lcf_fabric_1ghz.s
 	@mkdir -p $(HANDOFF_LOGS)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,lcf_fabric_1ghz,$(mode),$(corner),$(call handoff_libs,lcf_fabric_1ghz,$(corner)))))
 
+$(call handoff_sdc_files,lcf_slice_1ghz_spare) &: $(HANDOFF)/stamps/lcf_slice_1ghz_spare.sha $(HANDOFF)/lcf_slice_1ghz_spare.spef
+	@mkdir -p $(HANDOFF_LOGS)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,lcf_slice_1ghz_spare,$(mode),$(corner),$(call handoff_libs,lcf_slice_1ghz_spare,$(corner)))))
+
+$(call handoff_sdc_files,lcf_fabric_1ghz_spare) &: $(HANDOFF)/stamps/lcf_fabric_1ghz_spare.sha $(HANDOFF)/lcf_fabric_1ghz_spare.spef \
+                                                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lcf_slice_1ghz_spare.$(corner).lib)
+	@mkdir -p $(HANDOFF_LOGS)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,lcf_fabric_1ghz_spare,$(mode),$(corner),$(call handoff_libs,lcf_fabric_1ghz_spare,$(corner)))))
+
+$(call handoff_sdc_files,lcf_fabric_1ghz_rev3) &: $(HANDOFF)/stamps/lcf_fabric_1ghz_rev3.sha $(HANDOFF)/lcf_fabric_1ghz_rev3.spef \
+                                                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lcf_slice_1ghz_spare.$(corner).lib)
+	@mkdir -p $(HANDOFF_LOGS)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,lcf_fabric_1ghz_rev3,$(mode),$(corner),$(call handoff_libs,lcf_fabric_1ghz_rev3,$(corner)))))
+
 # ----------------------------------------------------------------------------
 # Abstracts of the derivative's and the grade's tops
 # ----------------------------------------------------------------------------
-# Chip integration places either top by its outline and pins.
-$(HANDOFF)/lcf_fabric_compact.lef $(HANDOFF)/lcf_fabric_1ghz.lef: $(HANDOFF)/%.lef: $(HANDOFF)/stamps/%.sha flow/handoff/abstract.tcl
+# Chip integration places any of these tops by its outline and pins.
+HANDOFF_TOP_LEFS := lcf_fabric_compact lcf_fabric_1ghz lcf_fabric_1ghz_spare lcf_fabric_1ghz_rev3
+
+$(foreach level,$(HANDOFF_TOP_LEFS),$(HANDOFF)/$(level).lef): $(HANDOFF)/%.lef: $(HANDOFF)/stamps/%.sha flow/handoff/abstract.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "handoff: $*.lef, log $(HANDOFF_LOGS)/$*.lef.log"
 	@INPUT_DB=build/$*/6_final.odb OUTPUT=$@.tmp \
@@ -175,20 +206,40 @@ $(HANDOFF)/lcf_fabric_rev2.sdc_check.log: $(call handoff_sdc_files,lcf_fabric_re
 $(HANDOFF)/lcf_fabric_compact.sdc_check.log: $(call handoff_sdc_files,lcf_fabric_compact) $(HANDOFF)/lcf_slice.lef
 $(HANDOFF)/lcf_slice_1ghz.sdc_check.log: $(call handoff_sdc_files,lcf_slice_1ghz) $(HANDOFF)/lcf_slice_1ghz.SS.lib
 $(HANDOFF)/lcf_fabric_1ghz.sdc_check.log: $(call handoff_sdc_files,lcf_fabric_1ghz) $(HANDOFF)/lcf_slice_1ghz.lef
+$(HANDOFF)/lcf_slice_1ghz_spare.sdc_check.log: $(call handoff_sdc_files,lcf_slice_1ghz_spare) $(HANDOFF)/lcf_slice_1ghz_spare.SS.lib
+$(HANDOFF)/lcf_fabric_1ghz_spare.sdc_check.log: $(call handoff_sdc_files,lcf_fabric_1ghz_spare) $(HANDOFF)/lcf_slice_1ghz_spare.lef
+$(HANDOFF)/lcf_fabric_1ghz_rev3.sdc_check.log: $(call handoff_sdc_files,lcf_fabric_1ghz_rev3) $(HANDOFF)/lcf_slice_1ghz_spare.lef
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every spare of the base at each level, by instance, kind and location, and
+# which of the top's revision 3 uses, for chip ECO work
+HANDOFF_SPARE_LISTS := $(HANDOFF)/lcf_slice_1ghz_spare.spares.txt $(HANDOFF)/lcf_fabric_1ghz_spare.spares.txt \
+                       $(HANDOFF)/lcf_fabric_1ghz_rev3.spares.txt
+
+$(HANDOFF)/%.spares.txt: build/%/6_final.def scripts/spare_list.py FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/spare_list.py --def $< $(addprefix --lef ,$(CELL_LEFS)) \
+	  $(if $(wildcard build/$*/rev3_used_spares.txt),--used build/$*/rev3_used_spares.txt) --out $@.tmp
+	@mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-HANDOFF_LEVELS := lcf_slice lcf_fabric lcf_fabric_rev2 lcf_fabric_compact lcf_slice_1ghz lcf_fabric_1ghz
+HANDOFF_LEVELS := lcf_slice lcf_fabric lcf_fabric_rev2 lcf_fabric_compact lcf_slice_1ghz lcf_fabric_1ghz \
+                  lcf_slice_1ghz_spare lcf_fabric_1ghz_spare lcf_fabric_1ghz_rev3
 
 handoff: $(HANDOFF_COPIES) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).sdc_check.log) \
-         $(HANDOFF)/lcf_fabric_compact.lef $(HANDOFF)/lcf_fabric_1ghz.lef
+         $(foreach level,$(HANDOFF_TOP_LEFS),$(HANDOFF)/$(level).lef) $(HANDOFF_SPARE_LISTS)
 	@{ for pair in $(HANDOFF_FILES); do printf '%-26s copy of %s\n' $${pair%%=*} $${pair#*=}; done; \
 	   $(foreach level,$(HANDOFF_LEVELS),for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	     printf '%-30s written from build/%s/6_final.odb and constraints/%s.%s.sdc at %s\n' \
 	       $(level).$$mode.$$corner.sdc $(level) $(call handoff_constraints,$(level)) $$mode $$corner; done; done;) \
-	   for level in lcf_fabric_compact lcf_fabric_1ghz; do \
-	     printf '%-30s written from build/%s/6_final.odb\n' $$level.lef $$level; done; } > $(HANDOFF)/sources.txt
+	   for level in $(HANDOFF_TOP_LEFS); do \
+	     printf '%-30s written from build/%s/6_final.odb\n' $$level.lef $$level; done; \
+	   for list in $(notdir $(HANDOFF_SPARE_LISTS)); do \
+	     printf '%-30s written from build/%s/6_final.def\n' $$list $${list%.spares.txt}; done; } > $(HANDOFF)/sources.txt
 	@cat $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).sdc_check.log)
 	@echo "handoff: $(HANDOFF), files listed in $(HANDOFF)/sources.txt"
 

@@ -44,11 +44,18 @@ step compact_function signoff run signoff/lcf_fabric_compact.toml --only lock,de
 step slice_1ghz_design  signoff run signoff/lcf_slice_1ghz.toml  --only lock,design --out build/ci/signoff_slice_1ghz_design -j 8
 step fabric_1ghz_design signoff run signoff/lcf_fabric_1ghz.toml --only lock,design --out build/ci/signoff_fabric_1ghz_design -j 8
 
-# Four-state start-up of the fabric, and its bad case, in both revisions
+# Revision 3: the patched copy on revision 2's, then its lock, design,
+# bench and mutants
+step rev3_sources    make rev3-sources
+step rev3_function   signoff run signoff/lcf_fabric_1ghz_rev3.toml --only lock,design,bench,mutants --out build/ci/signoff_rev3_function -j 8
+
+# Four-state start-up of the fabric, and its bad case, in all three revisions
 step xprop           make xprop
 step xprop_fault     make test-xprop
 step xprop_rev2      make xprop-rev2
 step xprop_rev2_case make test-xprop-rev2
+step xprop_rev3      make xprop-rev3
+step xprop_rev3_case make test-xprop-rev3
 
 # Slice flow through global placement, its checks and their bad cases
 step slice_place     make ci-slice
@@ -69,6 +76,13 @@ step compact_early   make compact-early
 step compact_floorplan make compact-floorplan-check
 step slice_1ghz_early  make slice-1ghz-early
 step fabric_1ghz_early make fabric-1ghz-early
+
+# The grade's base: early runs on the spare stage's DEF at both levels, the
+# spare check on both and its bad cases
+step slice_spare_early  make slice-spare-early
+step fabric_spare_early make fabric-spare-early
+step spare_check        make own-spares OWN_OUT=build/ci/own_spares
+step spare_cases        make test-own-spares
 
 echo "ci: ${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

@@ -22,6 +22,7 @@ lcf_fabric         fabric_orientation  place     macro_orientation
 lcf_fabric         fabric_layers       place     routing_layers
 lcf_fabric         fabric_scan         place     scan_chains
 lcf_fabric         fabric_scan_orphan  place     scan_chains
+lcf_fabric         fabric_scan_spare   place     pass
 lcf_fabric         fabric_withdrawn    place     withdrawn_macro
 lcf_fabric         fabric_truncated    place     read
 lcf_fabric_compact compact_good        place     pass
