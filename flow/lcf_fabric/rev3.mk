@@ -199,13 +199,14 @@ rev3-report: $(REV3_REPORTS)/eco_changes.rpt
 # Changed masks
 # ----------------------------------------------------------------------------
 # Every layer of the base's and revision 3's GDS compared flat, and every
-# subcell by name. Revision 3 may change metal and via layers alone.
+# subcell by name. Revision 3 may change M1 to M5 and the vias below V5
+# alone, since its wires end at M5.
 .PHONY: rev3-masks
 
 REV3_MASKS_BASE    ?= $(REV3_BASE_DIR)/6_final.gds
 REV3_MASKS_REVISED ?= $(REV3_DIR)/6_final.gds
 REV3_MASKS_REPORT  ?= $(REV3_REPORTS)/masks_changed.rpt
-REV3_MASKS_ALLOWED := 'M[0-9]*' 'V[0-9]*'
+REV3_MASKS_ALLOWED := 'M[1-5]*' 'V[0-4]*'
 
 rev3-masks:
 	@mkdir -p $(dir $(REV3_MASKS_REPORT))
