@@ -114,7 +114,7 @@ fabric-spare-gds: slice-spare-gds
 slice-spare-early: slice-spare-stage
 	signoff run signoff/$(SLICE_SPARE).toml --early $(SLICE_SPARE_DIR)/3_1_spare.def --out build/signoff/$(SLICE_SPARE)_early
 
-fabric-spare-early: fabric-spare-stage
+fabric-spare-early: fabric-spare-stage fabric-spare-views
 	signoff run signoff/$(FABRIC_SPARE).toml --early $(FABRIC_SPARE_DIR)/3_1_spare.def --out build/signoff/$(FABRIC_SPARE)_early
 
 # ----------------------------------------------------------------------------
