@@ -35,12 +35,12 @@ foreach clock [all_clocks] {
 
 set sinks {}
 set unclocked {}
-# Spare flops (name prefix spare_) have their clock tied off and are no
-# sinks. The spare check holds them.
+# Spare flops (a leaf name with the prefix spare_, at either level) have
+# their clock tied off and are no sinks. The spare check holds them.
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_full_name $cell] in $dividers} continue
-  if {[string match spare_* [get_full_name $cell]]} continue
+  if {[string match spare_* [lindex [split [get_full_name $cell] /] end]]} continue
   set drives_clock 0
   foreach output [get_pins -of_objects $cell -filter "direction == output"] {
     if {[get_property $output is_clock]} {

@@ -91,8 +91,11 @@ source $::env(ECO_PATCH)
 # ----------------------------------------------------------------------------
 # A spare is free while every input stays on its group's tie net. A gate of
 # the patch may take a spare of its own kind, or one that does its function
-# with the other inputs tied: an AOI22 or OAI22 serves as a NAND2 or NOR2,
-# a NAND2 or NOR2 with joined inputs as an inverter. Each option lists the
+# with joined or tied-low inputs: an AOI22 serves as a NOR2 with its inputs
+# joined in pairs or as a NAND2 with one pair left tied low, an OAI22 as a
+# NAND2 with one input of each pair left tied low, and a NAND2 or NOR2 with
+# joined inputs as an inverter. The tie-high stays unused, since sign-off counts a
+# cell that had no connection in the base as added. Each option lists the
 # spare's pins for the gate's pins, and the pins that go to the tie-high.
 set options {
   INVx1_ASAP7_75t_L {
@@ -107,8 +110,7 @@ set options {
   }
   NOR2xp33_ASAP7_75t_L {
     {nor2  {A A B B Y Y} {}}
-    {aoi22 {A A1 B B1 Y Y} {A2 B2}}
-    {oai22 {A A1 B A2 Y Y} {B1 B2}}
+    {aoi22 {A {A1 A2} B {B1 B2} Y Y} {}}
   }
   AOI22xp5_ASAP7_75t_L {
     {aoi22 {A1 A1 A2 A2 B1 B1 B2 B2 Y Y} {}}
