@@ -338,3 +338,55 @@ F9   The reset minimum, the ratio's name and the area    Low       Section 14 gi
      goal's rounding were unclear                                  1 GHz, names the ratio, and states the goal as the
                                                                    released area rounded to 5,172 um2
 ===  ==================================================  ========  ==================================================  =========================================
+
+8. Spare cells and revision 3
+=============================
+
+Section 15 of the specification was reviewed before the base's first
+layout run from the requirements, the specification and the run records of
+the grade alone. Rows G1 to G5 come from that review. Rows H1 to H6 come
+from the project's own review of revision 3's patch and of its first
+layouts, each worked on the base's routed top. They are listed in the table
+below.
+
+===  ==================================================  ========  ==================================================  =========================================
+No.  Failing case                                        Severity  Fix                                                 Covered by
+===  ==================================================  ========  ==================================================  =========================================
+G1   The grade signs off +1.6 ps of hold on an AXI4-     High      The base's top closes with at least +6 ps in both   ``hold_slack_ns`` goal of the base's
+     Lite input (shift, SS) and +3.0 ps on a scan input            modes at SS and FF, and revision 3's timing stage   top, run 067; the timing report stage
+     (FF). A 1.5 ps disturbance from an edit then                  runs as a report that fails on any cell it would    and sign-off of revision 3, run 068
+     starts a repair whose hold cells break the base               add
+     layers
+G2   Nothing bounded the ECO's routing: the router       High      Every net but the change's is held, only signal     Revision 3's ``frozen`` check with
+     moves neighbours and clock trunks, and a moved                nets over a used spare are freed, the change is     ``base_layers``, ``clock_tree`` and
+     trunk on M6 or M7 shifts every slice's clock                  routed on M2 to M5, and sign-off's [frozen] holds   layers M6, V6 and M7; masks-changed
+                                                                   the clock tree and the M6, V6 and M7 wires          list, run 068
+G3   A spare scan flop fails the own checks either way:  Medium    Spares are a stage after stitching, named           Own checks on the base, run 067; the
+     before stitching it joins a chain and stops it,               ``spare_*``, every input tied; the floorplan and    floorplan cases ``fabric_scan_orphan``
+     after it, it is a scan flop outside every chain               clock checks skip the prefix by a stated rule       (fails) and ``fabric_scan_spare``
+     and a register with no clock                                                                                      (passes); spare case
+                                                                                                                       ``spare_flop_in_chain``
+G4   Spare area was understated, and the count did not   Low       Groups follow from reach, straight-line between     Trial, run 066; ``cell_area_um2``
+     follow from reach                                             centres, and their area from the LEF (0.991 um2 a   goals of the base, run 067
+                                                                   group)
+G5   CI would grow past its 20-minute aim with two more  Medium    The base's early runs read the spare stage's DEF,   CI time in the release record, run 069
+     placements                                                    with no synthesis or placement of their own
+H1   The first patch copied 64 gates, most of them the   Medium    A changed input that is its released net joined by  Netlist patch, run 068: 11 gates
+     read multiplexer of ``axi_rdata[0]``, from the                OR with one routed net, or the AND of two, takes    and one repeater
+     synthesis onto spare kinds                                    one OR of spares; a complement takes an inverter
+H2   Spares taken nearest to each gate's own pins        High      A spare's cost is the wire that it adds; AOI22 and  Timing report stage, run 068
+     scattered the cone over groups 50 to 130 um apart:            OAI22 stand in for NAND2 and NOR2; a net with
+     -996 ps of setup on ``write_error`` at SS, and                loads over 50 um from its driver gets a spare
+     slew misses                                                   buffer half way
+H3   The patch read ``axi_bresp[1]``, the port's net,    Medium    The patch reads no output port's net                Revision 3's route stage, run 068
+     whose pin is on M6, so its new wire reached M6
+H4   A net that the change reads ran on M6 and M7 in     High      Every net but the change's is held and the router   Route stage check (no touched wire on
+     the base (``u_axi_regs.aw_addr[4]``'s scan net),              is limited to M5; at M5 with free neighbours it     M6 or above) and ``frozen`` layers,
+     and its new wire took M7                                      had found 19,625 violations                         run 068
+H5   A group's tie net reaches the spare flop's clock    Low       The edit knows tie nets by name                     Revision 3's edit stage, run 068
+     pin, which marks it a clock net, so the edit took
+     it for a clock it must not touch
+H6   A write to a COUNT word or ID that answers OKAY,    Medium    The bench's run ``axi_read_only`` writes every      Ten hand mutants, and sign-off's
+     or a decode that drops one address bit, would                 COUNT word and gap, ID, and every one-bit flip of   mutants on revision 3; the bench on
+     pass a bench that writes only some words                      the writable words' address                         revision 2's RTL fails, run 068
+===  ==================================================  ========  ==================================================  =========================================

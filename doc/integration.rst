@@ -473,3 +473,47 @@ final netlist, SPEF, the SDC of both modes at each corner and an abstract
 LEF. The SDC files are written from the grade's own constraints. The cell
 names inside are ``lcf_slice`` and ``lcf_fabric``, as in the releases, so a
 chip takes one grade at a time.
+
+12. Spare cells and revision 3
+==============================
+
+Release 1.4 adds the 1 GHz grade's base with spare cells and its revision 3.
+Both keep the grade's module, clock, mode and port names, outlines, pins and
+constraints, so a chip takes the base or revision 3 in place of the grade
+without touching its floorplan or its SDC. A chip built on the base can
+take revision 3 with eight new masks, M2 to M5 and V1 to V4 (Holme-LCF
+revision 3 metal-only ECO, section 4).
+
+12.1 Spare cells
+----------------
+
+Every standard cell of the base lies within 20 um of a spare group in the
+slice and within 40 um at the top, straight between centres. A group holds
+one inverter, buffer, NAND2, NOR2, AOI22, OAI22, XOR2, scan flop, tie-high
+and tie-low, with every input on the group's tie-low net and every output
+open. The slice holds 29 groups and the top 56. A chip ECO takes a spare
+by freeing its inputs from the tie net; the spare flop's clock must then
+join a clock net, which changes the clock tree, so a metal-only change
+should keep to the gates. Revision 3 uses 12 of the top's spares.
+
+``make handoff`` writes one spare list for each level, with every spare's
+instance, kind, master, centre and orientation and whether revision 3 uses
+it: ``lcf_slice_1ghz_spare.spares.txt``, ``lcf_fabric_1ghz_spare.spares.txt``
+and ``lcf_fabric_1ghz_rev3.spares.txt``. The slice's spares sit inside its
+abstract and are reached only by a change of the slice itself.
+
+12.2 Hand-off views
+-------------------
+
+``make handoff`` writes the base's views as the grade's (section 11.3),
+under the names ``lcf_slice_1ghz_spare.*`` and ``lcf_fabric_1ghz_spare.*``,
+and revision 3's top under ``lcf_fabric_1ghz_rev3.*``, which reads the base
+slice. Both tops get an abstract LEF.
+
+12.3 Hold reserve
+-----------------
+
+The base's top keeps at least +6 ps of hold at sign-off in both modes at SS
+and FF (+10.5 ps in run 067, at FF on a coprocessor input), so that a small
+edit in the west block needs no repair. The reserve is spent by the
+change: revision 3's own timing report reads the constraints as they stand.

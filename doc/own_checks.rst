@@ -197,7 +197,30 @@ inversions (``SDFHx1`` drives QN only). Any mismatch or unknown fails.
 On the final netlists of run 050, all 136 chains pass. The top chains hold 605 or 606 flops and the slice chains 487 or
 488, and 49,955 bits were checked in 862 cycles.
 
-7. Broken inputs
+7. Spare cells
+==============
+
+``make own-spares`` reads the final DEF of each level of the grade's base,
+or of revision 3, and the cell LEFs. It counts the spares (names
+``spare_gNN_KIND``) by kind and group, and fails a group that lacks a kind
+or holds one twice. Every input of a spare must be on a net with a driver.
+A spare that the change did not use must have every input on its group's
+tie-low net and every output open, and a spare flop whose D, SI or QN
+reaches a cell that is not a spare has joined a chain or logic. The spares
+that revision 3 used are named in a list, must each drive a load, and no
+other spare may be in use.
+
+Reach is held at every standard cell of the level, spares, taps, fill and
+blocks left out. A cell's centre is its placement point plus half its LEF
+size, a group's centre the mean of its cells' centres, and the distance is
+straight. The limit is 20 um in the slice and 40 um at the top. The report
+names the worst cell and its nearest group.
+
+The CI floorplan check and the clock check of section 2 skip cells
+named ``spare_*`` when they count scan flops outside chains and clock sinks
+without one clock. The spare check holds those cells instead.
+
+8. Broken inputs
 ================
 
 ``make test-own-checks`` runs each check on a copy of one input, broken at
@@ -219,3 +242,17 @@ missing_netlist      SLVT share           slice netlist missing
 ir_tripled           IR sum               slice stand-in drops tripled
 scan_enable_low      scan shift           one slice scan flop with SE tied to 0
 ===================  ===================  ========================================
+
+``make test-own-spares`` breaks copies of the base slice's spare stage DEF
+with ``tests/cases/spares/break_spares.py`` and requires the spare check's
+own failure, as listed in the table below. The clean copy must pass first.
+
+===================  ====================================================  ==========================
+Case                 Broken input                                          Failure
+===================  ====================================================  ==========================
+spare_remove_region  spare groups of the slice's lower left 60 um square   cells beyond reach
+                     removed
+spare_flop_in_chain  one scan chain routed through a spare flop            flop joined a chain
+spare_free           the grade's slice, which has no spare                 no spare group
+spare_missing_def    DEF file missing                                      the read fails
+===================  ====================================================  ==========================

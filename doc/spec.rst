@@ -1012,3 +1012,138 @@ hold cells' SS setup delay to their FF hold delay on the engine inputs.
 The correlation of section 14.5 follows, then the full flow of both levels.
 If three different, well-founded attempts miss 1 GHz, the best period
 reached is listed with its limiting path.
+
+15. Spare cells and revision 3
+==============================
+
+Release 1.4 puts spare cells into the base layers of the 1 GHz grade at
+both levels, so that a later fix can be made in metal alone. The grade with
+spares is called the base (``lcf_slice_1ghz_spare``, ``lcf_fabric_1ghz_spare``).
+Revision 3 (``lcf_fabric_1ghz_rev3``) is a metal-only change of the base's
+routed top that proves the spares in use. Modules, clocks, modes, port
+prefixes, outlines and pins are the grade's, the base reads the grade's
+constraint files, and releases 1.0 to 1.3 are unchanged.
+
+15.1 Spare groups
+-----------------
+
+A spare group holds one cell of each kind that a small fix needs, in LVT,
+as listed in the table below. Widths are the kit's LEF values at the row
+height of 0.27 um.
+
+=========  ========================  ==========  =====================================
+Kind       Cell                      Width (um)  Inputs tied to
+=========  ========================  ==========  =====================================
+inv        ``INVx1_ASAP7_75t_L``     0.162       the group's tie-low
+buf        ``BUFx2_ASAP7_75t_L``     0.270       the group's tie-low
+nand2      ``NAND2xp5_ASAP7_75t_L``  0.216       the group's tie-low
+nor2       ``NOR2xp33_ASAP7_75t_L``  0.216       the group's tie-low
+aoi22      ``AOI22xp5_ASAP7_75t_L``  0.324       the group's tie-low
+oai22      ``OAI22xp5_ASAP7_75t_L``  0.324       the group's tie-low
+xor2       ``XOR2xp5_ASAP7_75t_L``   0.486       the group's tie-low
+flop       ``SDFHx1_ASAP7_75t_L``    1.350       the group's tie-low (CLK, D, SE, SI)
+tiehi      ``TIEHIx1_ASAP7_75t_L``   0.162       none, output open
+tielo      ``TIELOx1_ASAP7_75t_L``   0.162       drives the group's inputs
+=========  ========================  ==========  =====================================
+
+A group is 3.672 um of row and 0.991 um2. Every output but the tie-low's is
+open. The instances are named ``spare_gNN_KIND`` and the tie net
+``spare_gNN_low``. Gates, ties and tie nets are kept from optimization. The
+flop is not, because the tree builder stops on a flop that it may not
+touch, and with its clock tied low the flop is no sink of any tree. The
+project's own checks count scan flops and clock sinks without the prefix
+``spare_``, and the spare check holds those cells instead.
+
+15.2 Reach and count
+--------------------
+
+The number of groups follows from reach. Every standard cell of a level
+must lie within 20 um of a group in the slice and within 40 um at the top,
+measured straight between the cell's centre and the group's centre (the
+mean of its cells' centres). The sites are chosen on the grade's placed
+database. Every placed cell and every row site must be reached within the
+limit less 2 um, which is kept for legalization, and sites are taken
+greedily, each time the one that reaches most of what is left. Row sites
+are counted because the tree and the hold repair later put cells where the
+placement had none, such as above a memory's edge.
+
+The resulting counts and areas are listed in the table below, against the
+room that the grade's cell-area goals leave.
+
+=====  ======  =====  =============  ========================================
+Level  Groups  Cells  Area (um2)     Room under the goal in run 064 (um2)
+=====  ======  =====  =============  ========================================
+Slice  29      290    28.75          57.2 (5,172 against 5,114.8)
+Top    56      560    55.52          58.5 (4,873 against 4,814.5)
+=====  ======  =====  =============  ========================================
+
+15.3 Order of stages
+--------------------
+
+The spare stage reads the grade's placed and stitched database of each
+level, so the base shares the grade's synthesis, scan chains and global
+placement and the stitcher never sees a spare. The base's clock tree,
+routing, timing ECO, fill and GDS follow in build folders of its own. The
+base's top reads the base slice's views.
+
+15.4 Hold reserve
+-----------------
+
+The base's top keeps at least +6 ps of hold at sign-off in both modes at SS
+and FF, so that a small edit in the west block leaves hold positive without
+a repair. In the grade, sign-off read +1.6 ps on an AXI4-Lite input in shift
+at SS and +3.0 ps on a scan input at FF, where the routed repair had read 3
+to 5 ps more (run 064). The base's routed stages therefore hold the AXI4-Lite
+and scan inputs 8 ps further than their constraints, and the stage at FF
+holds the AXI4-Lite and coprocessor inputs 1.5 ps further. Only the repair
+sees these margins, and the constraint files are unchanged.
+
+15.5 Revision 3
+---------------
+
+The function of revision 3 is given in section 12. The change is a script
+on the base's routed top and is rebuilt by make.
+
+* The gate change is copied from a second synthesis of revision 3's RTL that
+  may use only the gate kinds of a spare group. A changed register input
+  whose new values are its released values joined with one routed net (or
+  the AND of two) takes one OR gate, made of spares, in place of a copied
+  cone. A net whose values are the complement of a routed net's is taken
+  behind one inverter.
+* Each gate takes the free spare that adds the least wire, counted from the
+  placed pins of its nets. An AOI22 or OAI22 may stand in for a NAND2 or
+  NOR2, with its other inputs tied, and a NAND2 or NOR2 with joined inputs
+  for an inverter. A net of the change whose loads lie more than 50 um from
+  its driver gets a spare buffer half way.
+* No cell is added, removed, moved or resized, and fill stays. Every other
+  net is held while the router runs, apart from signal nets with M1 to M3
+  wires over a used spare. The change's nets are routed on M2 to M5, so no
+  wire reaches the trunk's layers M6 and M7.
+* The timing stage runs as a report. It fails wherever the timing ECO stage
+  would add or resize a cell, at its margins of 10 ps setup and 5 ps hold in
+  both modes at both corners, or on any slew, capacitance or fanout limit.
+
+15.6 Goals
+----------
+
+The goals of the three new configurations are listed in the table below.
+They were set before the first sign-off and come on top of the grade's
+limits.
+
+============================  ==================  =============================================
+Figure                        Goal                Reason
+============================  ==================  =============================================
+Base slice cell area          5,172 um2           the grade's slice goal
+Base top cell area            4,873 um2           the grade's top goal
+Base top power (TT)           345 mW              the grade's bound
+Base top hold slack           at least 6 ps       room for the metal-only change
+Revision 3 cells changed      0 added, removed,   a metal-only change
+                              resized or moved
+Revision 3 nets rerouted      80                  about 60 from the patch, with room
+Revision 3 power (TT)         345 mW              the grade's bound
+============================  ==================  =============================================
+
+Each configuration has a planted fault of its own. The base at each level
+with the spare groups of one region taken out must fail the own spare
+check, and revision 3 with one new cell in place of a spare must fail
+sign-off's frozen check.

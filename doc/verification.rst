@@ -502,3 +502,75 @@ Both faults were caught in run 064. The clock check's window was also seen
 to fail on a correct layout timed with placement estimates in place of
 extracted parasitics (the top led two slices by 35.5 ps at FF), which is why
 the top's fault is judged on the flow's final extraction.
+
+8. Spare cells and revision 3
+=============================
+
+The base has the grade's RTL and benches and its own layout, so its two
+sign-off runs judge the grade's function on the base's netlists. Revision 3
+has a bench of its own, revision 2's with the patch ``eco/rev3/03_bench.patch``
+applied in ``build/rev3_src``. Every run checks revision 3's write
+responses (OKAY only at CTRL, STATUS and COUNT_CLEAR) and revision 2's read
+responses, and the ID value ``0x4C434603``. The run that the patch adds is
+listed in the table below.
+
+==================  ==========================================================
+Run                 Covers
+==================  ==========================================================
+axi_read_only       Writes of a pattern that would show if taken to ID, every
+                    COUNT word and both gaps of all eight slices, 30 unmapped
+                    words (every one-bit flip of address bits 4 to 11 from
+                    the writable words, and words below, between and above
+                    the map), each followed by reads of the written word,
+                    CTRL, STATUS and the slice's counters; writes to the
+                    writable words that change nothing, at unaligned
+                    addresses and with partial strobes; a write and a read of
+                    ID in one cycle; held OKAY and SLVERR responses; accesses
+                    inside a core reset
+==================  ==========================================================
+
+Against revision 2's RTL the revision 3 bench fails in six runs, among them
+``axi_read_only`` with 66 failures (the ID value, and OKAY where SLVERR was
+expected). Ten scratch copies of revision 3's ``axi_regs`` with one planted
+bug each (one COUNT word answering OKAY, address bit 4 or 11 dropped from
+the write test, ID writes answering OKAY, CTRL, STATUS or COUNT_CLEAR
+decoded from too few address bits, the response loaded every cycle, the old
+ID, revision 2 with only the ID patch) each failed ``axi_read_only``. A
+STATUS decode from nine address bits first survived a draft of the run,
+which since writes every one-bit flip of the writable words' address. A lost
+reset of the write response register is not seen by this bench, which reads
+the code only at handshakes; the four-state check covers it.
+
+The four-state check runs on revision 3 (``make xprop-rev3``), with writes
+to ID and two COUNT words that must answer SLVERR. Its bad case
+(``make test-xprop-rev3``) removes the reset of ``write_error`` and must fail
+on ``axi_bresp``.
+
+What runs on the base and revision 3 is listed in the table below.
+
+===============================  ==========================================================
+Check                            Runs on
+===============================  ==========================================================
+Bench, coverage, mutants         The slice's and revision 2's RTL in the base's runs,
+                                 revision 3's RTL in its own
+Gate-level bench (``gatesim``)   Each configuration's synthesized and final netlists
+Equivalence                      The base's final netlists against the grade's synthesis,
+                                 and revision 3's edited netlist against the synthesis of
+                                 its RTL
+Frozen                           The base against the released slice and the compact top
+                                 (ports, pins, pin order, outline); revision 3 against the
+                                 base (base layers, clock tree, ports, pins, pin order,
+                                 outline, and the M6, V6 and M7 wires)
+Goals                            Cell area at both levels, the top's power and its hold
+                                 reserve of 6 ps; revision 3's unchanged cells, nets
+                                 rerouted and power
+Scan shift, flat timing, clock   The base's and revision 3's layouts
+tree, SLVT, summed IR drop,      (``make own-checks-spare``, ``make own-checks-rev3``)
+spare check
+Planted faults                   ``spares_removed_in_region`` (slice) and
+                                 ``spares_removed_in_west_block`` (top): the base's final
+                                 DEF with the spare groups of one region taken out must
+                                 fail the own spare check. ``new_cell_for_spare``:
+                                 revision 3 with one new cell in place of a used spare
+                                 must fail ``frozen``
+===============================  ==========================================================
