@@ -86,10 +86,12 @@ Endpoint                    Change                                      Gates
 
 Each gate takes the free spare that adds the least wire, counted as the sum
 of its distances to the centres of the placed pins on each of its nets, the
-spares already wired included. An AOI22 or OAI22 may stand in for a NAND2
-or NOR2 with its other inputs tied low or to the group's tie-high, and a
-NAND2 or NOR2 with joined inputs for an inverter; a spare of the gate's own
-kind is preferred by 1 um. A net of the change whose loads lie more than
+spares already wired included. An AOI22 may stand in for a NOR2 with its
+inputs joined in pairs, or for a NAND2 with one pair left tied low, an
+OAI22 for a NAND2 with one input of each pair left tied low, and a NAND2 or
+NOR2 with joined inputs for an inverter; a spare of the gate's own kind is
+preferred by 1 um. The tie-high stays unused, because sign-off counts a
+cell that had no connection in the base as added. A net of the change whose loads lie more than
 50 um from its driver gets a spare buffer half way. The spares used are
 listed in the table below, with their distance from the centre of their
 gate's placed neighbours (anchor) and from the centre of the whole change
@@ -112,7 +114,7 @@ rev3_10    inverter                  ``spare_g32_inv``    15.7       55.5
 repeater   buffer on ``rev3_n5``     ``spare_g16_buf``    18.6       -
 =========  ========================  ===================  =========  ==========
 
-Four groups give the eleven gates. The cone reads decode nets near the
+Three groups give the eleven gates and a fourth the buffer. The cone reads decode nets near the
 west block's lower end (group g01, at the die's south edge) and ends at the
 registers near y = 130 um (groups g32 and g35), 138 um apart, which the
 spare buffer of group g16 bridges. A first mapping that took each gate's
@@ -194,12 +196,12 @@ fails on any change outside M1 to M5 and V0 to V4.
 =========  ============  =================  ========================
 Mask       GDS layer     Changed polygons   Changed area (um2)
 =========  ============  =================  ========================
-M2         20/0          63                 1.186
-V1         21/0          68                 0.022
-V2         25/0          80                 0.026
-M3         30/0          72                 2.922
-V3         35/0          63                 0.027
-M4         40/0          42                 6.032
+M2         20/0          58                 1.158
+V1         21/0          64                 0.021
+V2         25/0          75                 0.024
+M3         30/0          67                 2.909
+V3         35/0          60                 0.026
+M4         40/0          41                 5.929
 V4         45/0          26                 0.015
 M5         50/0          13                 4.164
 =========  ============  =================  ========================

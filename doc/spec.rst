@@ -1111,9 +1111,9 @@ on the base's routed top and is rebuilt by make.
   cone. A net whose values are the complement of a routed net's is taken
   behind one inverter.
 * Each gate takes the free spare that adds the least wire, counted from the
-  placed pins of its nets. An AOI22 or OAI22 may stand in for a NAND2 or
-  NOR2, with its other inputs tied, and a NAND2 or NOR2 with joined inputs
-  for an inverter. A net of the change whose loads lie more than 50 um from
+  placed pins of its nets. An AOI22 may stand in for a NOR2 (inputs joined
+  in pairs) or a NAND2, an OAI22 for a NAND2 (the other inputs tied low),
+  and a NAND2 or NOR2 with joined inputs for an inverter. A net of the change whose loads lie more than 50 um from
   its driver gets a spare buffer half way.
 * No cell is added, removed, moved or resized, and fill stays. Every other
   net is held while the router runs, apart from signal nets with M1 to M3

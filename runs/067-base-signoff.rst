@@ -29,7 +29,9 @@ planted faults were caught: the base with the spare groups of the slice's
 lower left 60 um square, or of the top's west block, taken out failed the
 own spare check with 3,751 and 289 cells out of reach.
 
-The own clock check first failed on the base: it counted the slices' 232
+The own IR sum first read 2.14 / 2.19%, while the slice's sign-off was
+being run again into the folder that it reads; read again after that run,
+it gives 2.13 / 2.09%. The own clock check first failed on the base: it counted the slices' 232
 spare flops, named ``u_slice_N/spare_gNN_flop`` in the flat view, as sinks
 with no clock, since its rule matched the prefix on the full name. The rule
 now matches the leaf name, and the check passed.
@@ -75,9 +77,9 @@ Top cell area, utilization               4,814.5 um2, 72.9%         4,869.8 um2,
 Spare groups, cells, area: slice         none                       29, 290, 28.75 um2
 Spare groups, cells, area: top           none                       56, 560, 55.52 um2
 Wire length, slice / top                 206,631 / 701,559 um       205,896 / 689,047 um
-IR drop, slice (VDD / VSS)               0.63 / 0.68%               0.68% (worst rail, sign-off)
+IR drop, slice (VDD / VSS)               0.63 / 0.68%               0.63 / 0.68%
 IR drop, top (VDD / VSS)                 1.50 / 1.41%               1.50 / 1.41%
-IR drop, summed (VDD / VSS)              2.13 / 2.09%               2.14 / 2.19%
+IR drop, summed (VDD / VSS)              2.13 / 2.09%               2.13 / 2.09%
 Power at TT, slice / fabric              40.61 / 330.06 mW          40.62 / 330.11 mW
 =======================================  =========================  =========================
 

@@ -61,3 +61,6 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
 063-grade-correlation,2026-12-25,signoff,33.9,0.0,8.8,0,-,-,4829.3
 064-grade-signoff,2026-12-25,signoff,53.0,0.0,1.6,0,0,35521,4814.5
 065-release-1-3,2026-12-25,signoff,53.0,0.0,1.6,0,0,35521,4814.5
+066-spares-trial,2026-12-25,route,41.9,0.0,6.7,0,-,-,4869.8
+067-base-signoff,2026-12-25,signoff,34.9,0.0,10.5,0,0,36266,4869.8
+068-rev3-eco,2026-12-25,signoff,34.8,0.0,10.5,0,0,36266,4869.8

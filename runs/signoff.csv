@@ -55,10 +55,10 @@ lcf_fabric_1ghz_rev3,hold_slack_ns,0.010522
 lcf_fabric_1ghz_rev3,max_delays_ns,11
 lcf_fabric_1ghz_rev3,period_ns,1
 lcf_fabric_1ghz_rev3,power_mw,330.109
-lcf_fabric_1ghz_rev3,setup_slack_ns,0.034845
+lcf_fabric_1ghz_rev3,setup_slack_ns,0.033742
 lcf_fabric_1ghz_rev3,synth_cells,18373
 lcf_fabric_1ghz_rev3,timed_endpoints,31238
-lcf_fabric_1ghz_rev3,wire_length_um,689685
+lcf_fabric_1ghz_rev3,wire_length_um,689680
 lcf_fabric_1ghz_spare,bench_beat_rate,0.453
 lcf_fabric_1ghz_spare,bench_burst_result_rate,4
 lcf_fabric_1ghz_spare,bench_cycles,3018
