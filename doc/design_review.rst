@@ -369,8 +369,9 @@ G3   A spare scan flop fails the own checks either way:  Medium    Spares are a 
 G4   Spare area was understated, and the count did not   Low       Groups follow from reach, straight-line between     Trial, run 066; ``cell_area_um2``
      follow from reach                                             centres, and their area from the LEF (0.991 um2 a   goals of the base, run 067
                                                                    group)
-G5   CI would grow past its 20-minute aim with two more  Medium    The base's early runs read the spare stage's DEF,   CI time in the release record, run 069
-     placements                                                    with no synthesis or placement of their own
+G5   CI would grow past its 20-minute aim with two more  Medium    The base's early runs read the spare stage's DEF,   CI time, run 068: 30 min 20 s, of which
+     placements                                                    with no synthesis or placement of their own         the base's early runs 169 s and
+                                                                                                                       revision 3's mutants 472 s (aim missed)
 H1   The first patch copied 64 gates, most of them the   Medium    A changed input that is its released net joined by  Netlist patch, run 068: 11 gates
      read multiplexer of ``axi_rdata[0]``, from the                OR with one routed net, or the AND of two, takes    and one repeater
      synthesis onto spare kinds                                    one OR of spares; a complement takes an inverter

@@ -171,7 +171,17 @@ The change took 1.2 ps of setup at SS on the fabric's worst path, which
 does not run through it, and left hold where it was: the reserve of run 067
 was not needed at its full size.
 
-6. Not checked here
+6. CI
+=====
+
+CI ran on a fresh clone of ``4f5424a`` with nothing else on the machine:
+33 of 33 steps passed in 30 min 20 s, against 21 min 13 s in run 065. The
+new steps took 650 s: revision 3's lock, design, bench and mutant checks
+472 s, the base's early runs 50 and 119 s, and the spare check and its
+cases 7 s. The early runs read the spare stage's DEF, as planned, but the
+aim of about 20 minutes is missed by the mutant run of revision 3.
+
+7. Not checked here
 ===================
 
 Revision 3 was not built from a fresh clone; release 1.4's run would do
