@@ -181,7 +181,22 @@ new steps took 650 s: revision 3's lock, design, bench and mutant checks
 cases 7 s. The early runs read the spare stage's DEF, as planned, but the
 aim of about 20 minutes is missed by the mutant run of revision 3.
 
-7. Not checked here
+7. Released layouts
+===================
+
+The session's changes to shared scripts (the slice's tree and ECO stages,
+the top's ECO and FF hold stages, the netlist patch, the make files) act
+only under settings that the releases leave unset. In the working build,
+``make slice-final fabric-final rev2-eco compact-final slice-1ghz-final
+fabric-1ghz-final`` then redid every stage whose inputs had changed: the
+fabric of release 1.0 from its floorplan, revision 2's edit, and the
+slices', the derivative's and the grade's stages from the tree on. The final
+DEFs and netlists of releases 1.0 to 1.2 came out byte-equal to run 061 and
+the grade's to run 064; where a stage's output was unchanged, the content
+stamps left the later stages as they were. This is no release run: it
+reused the working build's synthesis and earlier stages.
+
+8. Not checked here
 ===================
 
 Revision 3 was not built from a fresh clone; release 1.4's run would do
