@@ -9,6 +9,7 @@ source flow/common/procs.tcl
 source flow/common/eco.tcl
 source flow/lcf_fabric/settings.tcl
 source $::env(PNR_HOOKS)
+source flow/lcf_fabric/rev3_procs.tcl
 
 set reports $::env(REPORTS)
 set block   [ord::get_db_block]
@@ -124,11 +125,6 @@ set options {
   BUFx2_ASAP7_75t_L {
     {buf {A A Y Y} {}}
   }
-}
-
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set free_spares [dict create]
@@ -428,32 +424,6 @@ set change_top_layer M5
 # move to a branch net, which ends on a tap: a pin drawn on one of the kept
 # net's M2 to M4 wires, nearest to them first. The routing stage joins each
 # routed branch to its kept net and gives the pins back.
-proc tap_candidates {net x y} {
-  set found {}
-  set shape  [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      continue
-    }
-    set layer [$shape getTechLayer]
-    set level [$layer getRoutingLevel]
-    if {$level < 2 || $level > 4} {
-      continue
-    }
-    set x0 [$shape xMin]
-    set y0 [$shape yMin]
-    set x1 [$shape xMax]
-    set y1 [$shape yMax]
-    set half [expr {min($x1 - $x0, $y1 - $y0) / 2}]
-    set tap_x [expr {max($x0 + $half, min($x, $x1 - $half))}]
-    set tap_y [expr {max($y0 + $half, min($y, $y1 - $half))}]
-    lappend found [list [expr {$level > 3}] [expr {hypot($tap_x - $x, $tap_y - $y)}] [$layer getName] \
-      [expr {$tap_x - $half}] [expr {$tap_y - $half}] [expr {$tap_x + $half}] [expr {$tap_y + $half}]]
-  }
-  return [lsort -integer -index 0 [lsort -real -index 1 $found]]
-}
 
 set branches {}
 foreach name [lsort -unique $eco::touched] {

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 source flow/common/setup.tcl
 source flow/lcf_fabric/settings.tcl
 source $::env(PNR_HOOKS)
+source flow/lcf_fabric/rev3_procs.tcl
 
 set reports $::env(REPORTS)
 set block   [ord::get_db_block]
@@ -20,11 +21,6 @@ proc read_list {file_name} {
 }
 set touched [lsort [read_list $::env(RESULTS)/rev3_touched_nets.txt]]
 set used    [read_list $::env(RESULTS)/rev3_used_spares.txt]
-
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc move_pin {iterm net} {
   set inst [$iterm getInst]
@@ -48,32 +44,6 @@ foreach line [read_list $::env(RESULTS)/rev3_branches.txt] {
   }
 }
 
-proc tap_candidates {net x y} {
-  set found {}
-  set shape  [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      continue
-    }
-    set layer [$shape getTechLayer]
-    set level [$layer getRoutingLevel]
-    if {$level < 2 || $level > 4} {
-      continue
-    }
-    set x0 [$shape xMin]
-    set y0 [$shape yMin]
-    set x1 [$shape xMax]
-    set y1 [$shape yMax]
-    set half [expr {min($x1 - $x0, $y1 - $y0) / 2}]
-    set tap_x [expr {max($x0 + $half, min($x, $x1 - $half))}]
-    set tap_y [expr {max($y0 + $half, min($y, $y1 - $half))}]
-    lappend found [list [expr {$level > 3}] [expr {hypot($tap_x - $x, $tap_y - $y)}] $layer \
-      [expr {$tap_x - $half}] [expr {$tap_y - $half}] [expr {$tap_x + $half}] [expr {$tap_y + $half}]]
-  }
-  return [lsort -integer -index 0 [lsort -real -index 1 $found]]
-}
 
 set tap_choice [dict create]
 foreach line $branches {
@@ -249,7 +219,8 @@ for {set attempt 1} {1} {incr attempt} {
   if {$candidate eq ""} {
     error "rev3: no tap of $branch_name lets the router in"
   }
-  lassign $candidate upper distance layer x0 y0 x1 y1
+  lassign $candidate upper distance layer_name x0 y0 x1 y1
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
   set bterm [lindex [[$block findNet $branch_name] getBTerms] 0]
   foreach bpin [$bterm getBPins] {
     odb::dbBPin_destroy $bpin
