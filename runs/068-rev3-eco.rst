@@ -196,7 +196,17 @@ the grade's to run 064; where a stage's output was unchanged, the content
 stamps left the later stages as they were. This is no release run: it
 reused the working build's synthesis and earlier stages.
 
-8. Not checked here
+8. Hand-off views
+=================
+
+The new levels' hand-off views were built in the working build (``make``
+of their SDC load checks, abstract LEFs and spare lists under
+``build/handoff``): the 18 SDC files of the base's slice and top and of
+revision 3 read with 0 warnings, both tops' abstract LEFs were written, and
+the spare lists hold 290, 560 and 560 spares, 12 of them marked used in
+revision 3's. The full ``make handoff`` of every release was not run.
+
+9. Not checked here
 ===================
 
 Revision 3 was not built from a fresh clone; release 1.4's run would do
