@@ -218,7 +218,14 @@ names the worst cell and its nearest group.
 
 The CI floorplan check and the clock check of section 2 skip cells
 named ``spare_*`` when they count scan flops outside chains and clock sinks
-without one clock. The spare check holds those cells instead.
+without one clock. The spare check holds those cells instead. Because the
+clock check skips by name alone, ``make test-own-clock-spare`` runs it on
+the base with the timing arcs of the leaf buffer that clocks
+``u_axi_regs.ar_addr[0]`` disabled in a copy of the functional SDC. In run
+069 the case failed as it must, with five sinks
+without one clock, while the base's spare flops passed unclocked. A
+constant on the register's clock pin alone left the pin's clock in place
+and the check passed, so the case disables the buffer instead.
 
 8. Broken inputs
 ================

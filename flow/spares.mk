@@ -139,6 +139,16 @@ own-checks-rev3:
 	  OWN_1GHZ_TOP_SIGNOFF=build/signoff_fabric_1ghz_rev3_full FABRIC_1GHZ_DIR=$(REV3_DIR) \
 	  OWN_SPARE_TOP_DIR=$(REV3_DIR) OWN_SPARE_TOP_USED=$(REV3_DIR)/rev3_used_spares.txt
 
+# The clock check skips spare flops by name alone. On the base, where the
+# spares pass unclocked, one configuration register with its clock pin held
+# constant must still fail it.
+.PHONY: test-own-clock-spare
+test-own-clock-spare:
+	@mkdir -p $(OWN_CASE_DIR)
+	@$(BREAK) clockless_register $(OWN_1GHZ_FUNC_SDC) $(OWN_CASE_DIR)/clockless_register.sdc
+	@$(call expect_failure,clockless_register,own-clock-tree-1ghz $(OWN_SPARE_VARS) \
+	  OWN_1GHZ_DIR=$(OWN_CASE_DIR)/clockless_register OWN_1GHZ_FUNC_SDC=$(OWN_CASE_DIR)/clockless_register.sdc,sinks with no single clock. first u_axi_regs)
+
 # ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------

@@ -60,6 +60,14 @@ def scan_enable_low(text):
     return changed
 
 
+def clockless_register(text):
+    # The leaf buffer that clocks a configuration register, which is no
+    # spare, passes no clock, so the registers on its leaf have none.
+    return text + ("\nset register_clock [lindex [get_pins {u_axi_regs.ar_addr*/CLK}] 0]\n"
+                   "set_disable_timing [get_cells -of_objects [get_pins -of_objects "
+                   "[get_nets -of_objects $register_clock] -filter \"direction == output\"]]\n")
+
+
 def ir_tripled(text):
     def triple(match):
         return f"{float(match.group(1)) * 3:6.2f} mV  {float(match.group(2)) * 3:6.3f} %"
@@ -71,7 +79,7 @@ def ir_tripled(text):
 
 CASES = {function.__name__: function for function in
          (late_clock, late_slices, clock_slew_limit, short_period, capture_hold_margin, slvt_logic,
-          scan_enable_low, ir_tripled)}
+          scan_enable_low, clockless_register, ir_tripled)}
 
 if __name__ == "__main__":
     if len(sys.argv) != 4 or sys.argv[1] not in CASES:
