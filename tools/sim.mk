@@ -1,6 +1,6 @@
 # ============================================================================
 # sim.mk
-# Four-state reset check of the fabric's control outputs
+# Own simulations: four-state reset and entry release
 # ============================================================================
 
 .PHONY: xprop test-xprop xprop-rev2 test-xprop-rev2 xprop-rev3 test-xprop-rev3
@@ -138,3 +138,44 @@ test-xprop-rev3: $(XPROP_CELLS) rev3-sources
 	else \
 	  echo "xprop case rev3_dropped_reset: exit $$status without the check's failure on axi_bresp, but must fail on it"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Entry release under back-to-back appends
+# ----------------------------------------------------------------------------
+.PHONY: survivor test-survivor
+
+SURVIVOR_DIR     := build/survivor
+SURVIVOR_TB      := tests/survivors/lcf_slice_release_tb.sv
+SURVIVOR_TOP     := lcf_slice_release_tb
+SURVIVOR_SEED    := 1
+SURVIVOR_THREADS := 4
+SURVIVOR_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lcf_slice.json"))["files"]))')
+SURVIVOR_MUTANTS := 25 0 35
+
+# $(1) run folder, $(2) design files; leaves the exit code in $$status
+survivor_run = mkdir -p $(1) && \
+  printf '%s\n' $(XPROP_CELLS) $(XPROP_MODELS) $(2) $(SURVIVOR_TB) > $(1)/files.f && \
+  status=0; $(call run_sim,$(1)/files.f,$(SURVIVOR_TOP),$(SURVIVOR_SEED)) -nospecify \
+    --threads $(SURVIVOR_THREADS) --build-threads $(SURVIVOR_THREADS) > $(1)/sim.log 2>&1 || status=$$?; \
+  grep -E '^survivor: (PASS|FAIL)' $(1)/sim.log | cut -c1-240; \
+  echo "survivor: exit $$status, log $(1)/sim.log"
+
+survivor: $(XPROP_CELLS)
+	@$(call survivor_run,$(SURVIVOR_DIR)/design,$(SURVIVOR_RTL)); \
+	grep -q '^survivor: PASS' $(SURVIVOR_DIR)/design/sim.log && test $$status -eq 0
+
+# Each copy of the RTL has the append compare of one entry inverted. Its run
+# must fail the release rule on that entry alone, not on a compile error or
+# on the case set-up.
+test-survivor: $(XPROP_CELLS)
+	@for entry in $(SURVIVOR_MUTANTS); do \
+	  case_dir=$(SURVIVOR_DIR)/inverted_$$entry; \
+	  rm -rf $$case_dir && mkdir -p $$case_dir/rtl && cp $(SURVIVOR_RTL) $$case_dir/rtl/ && \
+	  python3 tests/cases/survivors/invert_append.py rtl/distributor.sv $$case_dir/rtl/distributor.sv $$entry > /dev/null || exit 1; \
+	  $(call survivor_run,$$case_dir,$(addprefix $$case_dir/,$(SURVIVOR_RTL))); \
+	  if [ $$status -ne 0 ] && grep -qE "^survivor: FAIL entries $$entry, first entry $$entry: last result" $$case_dir/sim.log; then \
+	    echo "survivor case inverted_$$entry: failed, as it must"; \
+	  else \
+	    echo "survivor case inverted_$$entry: exit $$status without the release rule's failure on entry $$entry alone, but must fail on it"; exit 1; \
+	  fi; \
+	done
