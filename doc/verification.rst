@@ -186,6 +186,33 @@ is taken at edge h + 3 or later, and must survive a COUNT_CLEAR whose write
 is taken at edge h + 2 or earlier. Each sweep also fails if no step lands
 on one side of its boundary, or if no beat is taken at one of the phases.
 
+2.3 Entry release bench
+-----------------------
+
+The slice's locked testbench lets the append compare of one entry, inverted
+(``distributor.sv:96`` in entry 25), through, so an own bench outside it
+holds the release. It fills the table, frees one entry and then completes a
+second while ports 0 to 2 stream hits onto other PENDING entries, so that a
+lookup is compared in every cycle. Two misses follow back to back, 1, 4, 7
+or 10 cycles after the last result of the completing entry. An entry is
+released in the cycle its last result is on ``eng_rsp_valid`` and can be
+allocated from the next cycle, so the two misses take the free entry and
+then the released one without a hold, and their line requests must leave
+exactly two cycles apart. The case runs once for each of the 36 entries,
+and fails if the ``stat_lookup`` pulses leave a gap between the last result
+and the first request. ``make survivor`` runs it on the RTL and ``make
+test-survivor`` on copies with the compare inverted at entries 25, 0 and
+35. In run 069 the RTL passed and each copy failed on its own entry, as
+below for entry 25.
+
+.. code-block:: text
+
+   survivor: PASS 36 entries, second miss 2 cycles behind the first in each, cycle 5147
+   survivor: FAIL entries 25, first entry 25: last result in cycle 3709, requests of entries 26 and 25 in cycles 3715 and 3719, 4 apart where 2 is expected
+
+A sweep of the inverted compare over all 36 entries failed on each entry
+alone. The mutant stuck at 1 of item 1 in section 4 passes this bench.
+
 3. Results
 ==========
 
@@ -316,8 +343,8 @@ not measured on its own.
 4. Misses and weaknesses
 ========================
 
-The survivors that no check catches, and the limits of the checks that were
-added, are listed below.
+The survivors of the locked testbenches, and the limits of the checks that
+were added, are listed below.
 
 1. ``distributor.sv:96``, ``append_valid`` stuck at 1 in ``append_here`` of
    entry 3, survives and is not reachable from the ports. The append entry
@@ -327,17 +354,17 @@ added, are listed below.
    never decides a release.
 
 2. ``distributor.sv:96``, ``append_entry == e`` inverted in ``append_here``
-   of entry 25, survives. Its early release (an append of the entry itself in
-   flight) cannot happen, because an append is valid one cycle after its
-   compare and beats come at most every other cycle, so the entry holds one
-   beat at most by then. What remains is a release held back in every cycle
-   in which another entry takes an append. That ends in the cycle after a
-   miss holds the lookup register, so a miss that meets a full table waits
-   about two cycles longer. The specification bounds the request latency
-   only without contention. A run in which three ports stream hits while
-   each entry of a full table completes did not expose it, because the
-   stream leaves a cycle without an append often enough for the entry to
-   free, and it was not kept.
+   of entry 25, survives the locked testbench and is caught by the entry
+   release bench of section 2.3. Its early release (an append of the entry
+   itself in flight) cannot happen, because an append is valid one cycle
+   after its compare and beats come at most every other cycle. What remains
+   is a release held back in every cycle in which another entry takes an
+   append. While no entry is free, the arbiter grants at most every other
+   cycle and stops while a miss holds, so the bench keeps one entry free
+   during the release. The bench holds the RTL's request spacing of exactly
+   two cycles, which the specification does not state, and gives each entry
+   one waiter on port 3. A release with waiters on several ports or lists,
+   and one that comes while a miss already holds, are not exercised.
 
 3. The COUNT read and COUNT_CLEAR lags of the axi run (3 and -2 core edges
    from the beat's ``cop_rsp`` handshake) are not stated in the
