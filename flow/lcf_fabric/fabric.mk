@@ -35,6 +35,11 @@ SLICE_VIEWS    ?= build/lcf_slice/abstract
 SLICE_LEF      ?= $(SLICE_VIEWS)/lcf_slice.lef
 SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/lcf_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/lcf_slice_fast.lib
+
+# Every layout stage reads both corners' views, so both enter its stamp. The
+# base's top spare stage once kept a result placed against an older slow
+# view, because its stamp held neither.
+SLICE_VIEW_LIBS = $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
 SLICE_GDS      ?= build/lcf_slice/6_final.gds
 
 # The layout reads a copy of the abstract with openings at the slice's pins.
@@ -75,28 +80,28 @@ $(FABRIC_STAMPS)/synth.sha: FORCE
 	$(call content_stamp,$(FABRIC_RTL) $(FABRIC_SDC) $(SLICE_SLOW_LIB) $(SYNTH_SCRIPT) flow/common/kit.mk tools/tools.mk,$(SLOW_LIB_FILES) $(MACRO_LIBS) $(DONT_USE_CELLS))
 
 $(FABRIC_STAMPS)/floorplan.sha: $(FABRIC_DIR)/1_synth.v $(SLICE_ROUTE_LEF) FORCE
-	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_ROUTE_LEF) $(SLICE_SLOW_LIB) $(FABRIC_COMMON_TCL) $(FLOORPLAN_TCL) $(PIN_SOURCE_FILES),$(FABRIC_ENV))
+	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_ROUTE_LEF) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) $(FLOORPLAN_TCL) $(PIN_SOURCE_FILES),$(FABRIC_ENV))
 
 $(FABRIC_STAMPS)/place.sha: $(FABRIC_DIR)/2_floorplan.odb FORCE
-	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/place.tcl,$(FABRIC_ENV))
+	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/place.tcl,$(FABRIC_ENV))
 
 $(FABRIC_STAMPS)/cts.sha: $(FABRIC_CTS_FROM) FORCE
-	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/cts.tcl,$(FABRIC_ENV) slow fast)
+	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/cts.tcl,$(FABRIC_ENV) slow fast)
 
 $(FABRIC_STAMPS)/shift_hold.sha: $(FABRIC_DIR)/4_cts.odb FORCE
-	$(call content_stamp,$< $(FABRIC_SHIFT_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/shift_hold.tcl,$(FABRIC_ENV) slow fast)
+	$(call content_stamp,$< $(FABRIC_SHIFT_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/shift_hold.tcl,$(FABRIC_ENV) slow fast)
 
 $(FABRIC_STAMPS)/route.sha: $(FABRIC_DIR)/4_1_shift_hold.odb FORCE
-	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/route.tcl,$(FABRIC_ENV) slow fast)
+	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/route.tcl,$(FABRIC_ENV) slow fast)
 
 $(FABRIC_STAMPS)/eco.sha: $(FABRIC_DIR)/5_route.odb FORCE
-	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_SHIFT_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(SETTINGS_TCL) $(FABRIC_FLOW)/eco.tcl $(PNR_HOOKS),$(FABRIC_ENV) slow fast)
+	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_SHIFT_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(SETTINGS_TCL) $(FABRIC_FLOW)/eco.tcl $(PNR_HOOKS),$(FABRIC_ENV) slow fast)
 
 $(FABRIC_STAMPS)/fast_hold.sha: $(FABRIC_DIR)/5_2_eco.odb FORCE
-	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_SHIFT_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(SETTINGS_TCL) $(FABRIC_FLOW)/fast_hold.tcl $(PNR_HOOKS),$(FABRIC_ENV) fast)
+	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_SHIFT_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(SETTINGS_TCL) $(FABRIC_FLOW)/fast_hold.tcl $(PNR_HOOKS),$(FABRIC_ENV) fast)
 
 $(FABRIC_STAMPS)/final.sha: $(FABRIC_DIR)/$(FABRIC_FINAL_FROM).odb FORCE
-	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/final.tcl,$(FABRIC_ENV) slow fast)
+	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/final.tcl,$(FABRIC_ENV) slow fast)
 
 $(FABRIC_STAMPS)/gds.sha: $(FABRIC_DIR)/6_final.def FORCE
 	$(call content_stamp,$< $(GDS_SCRIPT) $(GDS_CELLS) $(SLICE_GDS) $(SLICE_ROUTE_LEF),$(GDS_LEFS) $(GDS_ALLOW_EMPTY))

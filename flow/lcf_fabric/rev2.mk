@@ -86,19 +86,19 @@ rev2-netlist-patch: $(REV2_PATCH)
 REV2_ENV = $(FABRIC_ENV) RESULTS=$(REV2_DIR) REPORTS=$(REV2_REPORTS) CORNERS='slow fast'
 
 $(REV2_STAMPS)/edit.sha: $(REV2_PATCH) FORCE
-	$(call content_stamp,$(REV2_PATCH) $(RELEASED_DIR)/6_final.odb $(FABRIC_SDC) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/rev2_eco.tcl $(PNR_HOOKS),$(REV2_ENV))
+	$(call content_stamp,$(REV2_PATCH) $(RELEASED_DIR)/6_final.odb $(FABRIC_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/rev2_eco.tcl $(PNR_HOOKS),$(REV2_ENV))
 
 $(REV2_STAMPS)/route.sha: $(REV2_DIR)/5_1_edit.odb FORCE
-	$(call content_stamp,$< $(REV2_DIR)/rev2_touched_nets.txt $(REV2_DIR)/rev2_added_cells.txt $(FABRIC_SDC) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/rev2_route.tcl $(PNR_HOOKS),$(REV2_ENV))
+	$(call content_stamp,$< $(REV2_DIR)/rev2_touched_nets.txt $(REV2_DIR)/rev2_added_cells.txt $(FABRIC_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/rev2_route.tcl $(PNR_HOOKS),$(REV2_ENV))
 
 $(REV2_STAMPS)/eco.sha: $(REV2_DIR)/5_route.odb FORCE
-	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_SHIFT_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/eco.tcl $(PNR_HOOKS),$(REV2_ENV))
+	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_SHIFT_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/eco.tcl $(PNR_HOOKS),$(REV2_ENV))
 
 $(REV2_STAMPS)/refill.sha: $(REV2_DIR)/5_2_eco.odb FORCE
-	$(call content_stamp,$< $(REV2_DIR)/rev2_fillers.txt $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/rev2_refill.tcl,$(REV2_ENV))
+	$(call content_stamp,$< $(REV2_DIR)/rev2_fillers.txt $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/rev2_refill.tcl,$(REV2_ENV))
 
 $(REV2_STAMPS)/final.sha: $(REV2_DIR)/5_3_refill.odb FORCE
-	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/final.tcl,$(REV2_ENV))
+	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/final.tcl,$(REV2_ENV))
 
 $(REV2_STAMPS)/gds.sha: $(REV2_DIR)/6_final.def FORCE
 	$(call content_stamp,$< $(GDS_SCRIPT) $(GDS_CELLS) $(SLICE_GDS) $(SLICE_ROUTE_LEF),$(GDS_LEFS) $(GDS_ALLOW_EMPTY))

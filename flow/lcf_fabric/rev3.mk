@@ -118,16 +118,16 @@ $(REV3_PATCH): $(REV3_STAMPS)/patch.sha
 	@mv $@.tmp $@
 
 $(REV3_STAMPS)/edit.sha: $(REV3_PATCH) FORCE
-	$(call content_stamp,$(REV3_PATCH) $(FABRIC_DIR)/6_final.odb $(FABRIC_SDC) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(SETTINGS_TCL) $(FABRIC_FLOW)/rev3_eco.tcl $(FABRIC_FLOW)/rev3_procs.tcl $(PNR_HOOKS),$(REV3_ENV))
+	$(call content_stamp,$(REV3_PATCH) $(FABRIC_DIR)/6_final.odb $(FABRIC_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(SETTINGS_TCL) $(FABRIC_FLOW)/rev3_eco.tcl $(FABRIC_FLOW)/rev3_procs.tcl $(PNR_HOOKS),$(REV3_ENV))
 
 $(REV3_STAMPS)/route.sha: $(REV3_DIR)/5_1_edit.odb FORCE
-	$(call content_stamp,$< $(REV3_DIR)/rev3_touched_nets.txt $(REV3_DIR)/rev3_used_spares.txt $(REV3_DIR)/rev3_branches.txt $(FABRIC_SDC) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/rev3_route.tcl $(FABRIC_FLOW)/rev3_procs.tcl $(PNR_HOOKS),$(REV3_ENV))
+	$(call content_stamp,$< $(REV3_DIR)/rev3_touched_nets.txt $(REV3_DIR)/rev3_used_spares.txt $(REV3_DIR)/rev3_branches.txt $(FABRIC_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) $(SETTINGS_TCL) $(FABRIC_FLOW)/rev3_route.tcl $(FABRIC_FLOW)/rev3_procs.tcl $(PNR_HOOKS),$(REV3_ENV))
 
 $(REV3_STAMPS)/timing.sha: $(REV3_DIR)/5_route.odb FORCE
-	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_SHIFT_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(SETTINGS_TCL) $(FABRIC_FLOW)/rev3_timing.tcl $(PNR_HOOKS),$(REV3_ENV))
+	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_SHIFT_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(SETTINGS_TCL) $(FABRIC_FLOW)/rev3_timing.tcl $(PNR_HOOKS),$(REV3_ENV))
 
 $(REV3_STAMPS)/final.sha: $(REV3_DIR)/5_2_timing.txt FORCE
-	$(call content_stamp,$(REV3_DIR)/5_route.odb $(FABRIC_SDC) $(SLICE_FAST_LIB) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/final.tcl,$(REV3_ENV))
+	$(call content_stamp,$(REV3_DIR)/5_route.odb $(FABRIC_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/final.tcl,$(REV3_ENV))
 
 $(REV3_STAMPS)/gds.sha: $(REV3_DIR)/6_final.def FORCE
 	$(call content_stamp,$< $(GDS_SCRIPT) $(GDS_CELLS) $(SLICE_GDS) $(SLICE_ROUTE_LEF),$(GDS_LEFS) $(GDS_ALLOW_EMPTY))
