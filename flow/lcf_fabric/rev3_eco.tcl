@@ -329,6 +329,52 @@ while {[llength $waiting]} {
 # those loads.
 set repeat_limit [ord::microns_to_dbu 50.0]
 set repeaters 0
+
+# The free spare buffer nearest a point takes its input from net and drives
+# loads on a new net: {spare distance net}
+proc repeat_loads {net loads middle_x middle_y} {
+  global block free_spares repeaters used_file used_spares
+  set best {}
+  set best_distance {}
+  foreach spare [expr {[dict exists $free_spares buf] ? [dict get $free_spares buf] : {}}] {
+    lassign [inst_centre $spare] x y
+    set distance [expr {hypot($x - $middle_x, $y - $middle_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $spare
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "rev3: no free spare buffer left for net [$net getName]"
+  }
+  dict set free_spares buf [lsearch -all -inline -not -exact [dict get $free_spares buf] $best]
+  set repeated [odb::dbNet_create $block rev3_r$repeaters]
+  $best setDoNotTouch 0
+  set input [$best findITerm A]
+  set low [$input getNet]
+  lappend eco::touched [$low getName] [$repeated getName]
+  lappend eco::lost [$low getName]
+  set kept [$low isDoNotTouch]
+  $low setDoNotTouch 0
+  $input disconnect
+  $low setDoNotTouch $kept
+  $input connect $net
+  [$best findITerm Y] connect $repeated
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $repeated
+    $inst setDoNotTouch $kept
+  }
+  $best setDoNotTouch 1
+  incr repeaters
+  puts $used_file [$best getName]
+  lappend used_spares [$best getName]
+  return [list $best $best_distance $repeated]
+}
+
 foreach net_name $eco::nets {
   set net [eco::net $net_name]
   set driver {}
@@ -360,52 +406,15 @@ foreach net_name $eco::nets {
   }
   set middle_x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
   set middle_y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
-  set best {}
-  set best_distance {}
-  foreach spare [expr {[dict exists $free_spares buf] ? [dict get $free_spares buf] : {}}] {
-    lassign [inst_centre $spare] x y
-    set distance [expr {hypot($x - $middle_x, $y - $middle_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $spare
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "rev3: no free spare buffer left for net $net_name"
-  }
-  dict set free_spares buf [lsearch -all -inline -not -exact [dict get $free_spares buf] $best]
-  set repeated [odb::dbNet_create $block rev3_r$repeaters]
-  $best setDoNotTouch 0
-  set input [$best findITerm A]
-  set low [$input getNet]
-  lappend eco::touched [$low getName] $net_name [$repeated getName]
-  lappend eco::lost [$low getName] $net_name
-  set kept [$low isDoNotTouch]
-  $low setDoNotTouch 0
-  $input disconnect
-  $low setDoNotTouch $kept
-  $input connect $net
-  [$best findITerm Y] connect $repeated
-  foreach iterm $far {
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $repeated
-    $inst setDoNotTouch $kept
-  }
-  $best setDoNotTouch 1
-  incr repeaters
-  puts $used_file [$best getName]
-  lappend used_spares [$best getName]
+  lassign [repeat_loads $net $far $middle_x $middle_y] best best_distance
+  lappend eco::touched $net_name
+  lappend eco::lost $net_name
   puts $spare_report [format "%-10s %-22s %-20s %-7s %12.2f %12s" rev3_r[expr {$repeaters - 1}] BUFx2_ASAP7_75t_L \
     [$best getName] buf [ord::dbu_to_microns [expr {round($best_distance)}]] "-"]
   puts [format "rev3: %s repeats %s to %d loads over %.1f um, %.1f um from half way" [$best getName] $net_name \
     [llength $far] [ord::dbu_to_microns [expr {round(hypot($sum_x / [llength $far] - $driver_x, $sum_y / [llength $far] - $driver_y))}]] \
     [ord::dbu_to_microns [expr {round($best_distance)}]]]
 }
-close $used_file
-close $spare_report
 
 # ----------------------------------------------------------------------------
 # Global routing of the touched nets
@@ -450,6 +459,24 @@ foreach name [lsort -unique $eco::touched] {
     error "rev3: net $name has no M2 to M4 wire to tap"
   }
   lassign [lindex $candidates 0] upper distance layer_name x0 y0 x1 y1
+
+  # A tap beyond the repeater limit feeds the free spare buffer nearest to
+  # it, which drives the new pins, and the branch ends on the buffer's input.
+  # The kept net's driver then sees a short branch, where its loads and a
+  # long one broke the slew limit.
+  if {$distance > $repeat_limit} {
+    set tap_x [expr {($x0 + $x1) / 2}]
+    set tap_y [expr {($y0 + $y1) / 2}]
+    lassign [repeat_loads $net $new_pins $tap_x $tap_y] best best_distance
+    puts $spare_report [format "%-10s %-22s %-20s %-7s %12.2f %12s" rev3_r[expr {$repeaters - 1}] BUFx2_ASAP7_75t_L \
+      [$best getName] buf [ord::dbu_to_microns [expr {round($best_distance)}]] "-"]
+    puts [format "rev3: %s repeats %s to %d new pins over %.1f um, %.1f um from the tap" [$best getName] $name \
+      [llength $new_pins] [ord::dbu_to_microns [expr {round($distance)}]] [ord::dbu_to_microns [expr {round($best_distance)}]]]
+    set new_pins [list [$best findITerm A]]
+    lassign [inst_centre $best] x y
+    set candidates [tap_candidates $net $x $y]
+    lassign [lindex $candidates 0] upper distance layer_name x0 y0 x1 y1
+  }
   set branch [odb::dbNet_create $block rev3_branch[llength $branches]]
   foreach iterm $new_pins {
     set inst [$iterm getInst]
@@ -471,6 +498,9 @@ foreach name [lsort -unique $eco::touched] {
   puts [format "rev3: %s keeps its wires, %d new pins on branch %s, tapped on %s %.2f um away" $name \
     [llength $new_pins] [$branch getName] $layer_name [ord::dbu_to_microns [expr {round($distance)}]]]
 }
+close $used_file
+close $spare_report
+
 set branch_file [open $::env(RESULTS)/rev3_branches.txt w]
 puts $branch_file [join $branches \n]
 close $branch_file

@@ -201,19 +201,8 @@ foreach line $branches {
   $wire detach
 }
 
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {
-    detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $change_top_layer \
-      -output_drc $reports/rev3_route_drc.rpt -verbose 1
-  } message]} {
-    break
-  }
-  # The router names the pin that it cannot enter only in its log, so every
-  # branch moves on to its next tap.
-  if {$attempt >= 6 || ![string match *DRT-0073* $message]} {
-    error $message
-  }
-  foreach branch_name [dict keys $tap_choice] {
+proc next_tap {branch_name} {
+  global block tap_choice kept_candidates
   dict incr tap_choice $branch_name
   set candidate [lindex [dict get $kept_candidates $branch_name] [dict get $tap_choice $branch_name]]
   if {$candidate eq ""} {
@@ -230,7 +219,63 @@ for {set attempt 1} {1} {incr attempt} {
   $bpin setPlacementStatus PLACED
   puts [format "rev3: %s tapped again on %s, %.2f um away" $branch_name [$layer getName] \
     [ord::dbu_to_microns [expr {round($distance)}]]]
+}
+
+proc route_change {} {
+  global MIN_ROUTING_LAYER change_top_layer reports
+  detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $change_top_layer \
+    -output_drc $reports/rev3_route_drc.rpt -verbose 1
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch route_change message]} {
+    break
   }
+  # The router names the pin that it cannot enter only in its log, so every
+  # branch moves on to its next tap.
+  if {$attempt >= 6 || ![string match *DRT-0073* $message]} {
+    error $message
+  }
+  foreach branch_name [dict keys $tap_choice] {
+    next_tap $branch_name
+  }
+}
+
+# Shorts and end-of-line keep-outs between a branch and its kept net end
+# with the join, which makes them one net. Any other violation between the
+# two, such as cut spacing beside the tap's via, would stay, so that branch
+# loses its wire and moves on to its next tap.
+for {set attempt 1} {1} {incr attempt} {
+  set report [open $reports/rev3_route_drc.rpt]
+  set text [read $report]
+  close $report
+  set moved {}
+  foreach {match type sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} $text] {
+    if {$type in {Short Lef58EolKeepOut}} {
+      continue
+    }
+    foreach line $branches {
+      lassign $line name branch_name
+      if {[lsort [split [string trim $sources]]] eq [lsort [list net:$name net:$branch_name]]} {
+        lappend moved $branch_name
+      }
+    }
+  }
+  set moved [lsort -unique $moved]
+  if {![llength $moved]} {
+    break
+  }
+  if {$attempt >= 6} {
+    error "rev3: branches [join $moved { }] keep violations at their taps"
+  }
+  foreach branch_name $moved {
+    set branch [$block findNet $branch_name]
+    if {[$branch getWire] ne "NULL"} {
+      odb::dbWire_destroy [$branch getWire]
+    }
+    next_tap $branch_name
+  }
+  route_change
 }
 set report [open $reports/rev3_route_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $report]]
