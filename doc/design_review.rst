@@ -344,7 +344,7 @@ F9   The reset minimum, the ratio's name and the area    Low       Section 14 gi
 
 Section 15 of the specification was reviewed before the base's first
 layout run from the requirements, the specification and the run records of
-the grade alone. Rows G1 to G5 come from that review. Rows H1 to H6 come
+the grade alone. Rows G1 to G5 come from that review. Rows H1 to H8 come
 from the project's own review of revision 3's patch and of its first
 layouts, each worked on the base's routed top. They are listed in the table
 below.
@@ -390,4 +390,12 @@ H5   A group's tie net reaches the spare flop's clock    Low       The edit know
 H6   A write to a COUNT word or ID that answers OKAY,    Medium    The bench's run ``axi_read_only`` writes every      Ten hand mutants, and sign-off's
      or a decode that drops one address bit, would                 COUNT word and gap, ID, and every one-bit flip of   mutants on revision 3; the bench on
      pass a bench that writes only some words                      the writable words' address                         revision 2's RTL fails, run 068
+H7   The base's top spare stage stamped neither slice    High      Every top layout stage stamps both corners' slice   Release run 069 from a fresh clone; the
+     view, so the working build kept a base placed                 views; a kept net's tap beyond 50 um feeds the      working base rebuilt equal to it
+     against an older one. A fresh clone built another             spare buffer nearest it
+     base, on which one 133 um branch of revision 3
+     read 321.8 ps of slew against 320
+H8   On that base a branch's via met its kept net's via  Medium    A branch with a violation other than a short or an  Revision 3's route stage, run 069
+     beside the tap: a cut spacing that the join keeps             end-of-line keep-out against its kept net moves on
+                                                                   to its next tap and is routed again
 ===  ==================================================  ========  ==================================================  =========================================

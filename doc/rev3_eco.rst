@@ -15,7 +15,7 @@ The change is made in metal alone, on the routed and signed-off top of the
 specification, section 15). No cell is added, removed, moved or resized,
 the fill stays, and the wires of the clock trunk and H-tree on M6 and M7
 do not move. The slice is not touched. Figures in this document come from
-run 068 unless a run is named.
+run 069, on the base as the repository builds it, unless a run is named.
 
 1. Sources
 ==========
@@ -92,7 +92,9 @@ OAI22 for a NAND2 with one input of each pair left tied low, and a NAND2 or
 NOR2 with joined inputs for an inverter; a spare of the gate's own kind is
 preferred by 1 um. The tie-high stays unused, because sign-off counts a
 cell that had no connection in the base as added. A net of the change whose loads lie more than
-50 um from its driver gets a spare buffer half way. The spares used are
+50 um from its driver gets a spare buffer half way, and a kept net whose
+nearest tap lies more than 50 um from its new pins feeds them through the
+spare buffer nearest that tap (section 3.1). The spares used are
 listed in the table below, with their distance from the centre of their
 gate's placed neighbours (anchor) and from the centre of the whole change
 (cone).
@@ -111,13 +113,20 @@ rev3_7     NOR2                      ``spare_g01_nor2``   18.2       88.8
 rev3_8     NOR2                      ``spare_g35_nor2``   18.8       49.4
 rev3_9     NOR2                      ``spare_g32_aoi22``  16.6       55.9
 rev3_10    inverter                  ``spare_g32_inv``    15.7       55.5
-repeater   buffer on ``rev3_n5``     ``spare_g16_buf``    18.6       -
+rev3_r0    buffer on ``rev3_n5``     ``spare_g16_buf``    18.6       -
+rev3_r1    buffer on ``_17029_``     ``spare_g00_buf``    9.3        -
 =========  ========================  ===================  =========  ==========
 
-Three groups give the eleven gates and a fourth the buffer. The cone reads decode nets near the
+For the two buffers, the distance is from the point half way along the
+repeated net and from the tap. Three groups give the eleven gates and two
+more the buffers. The cone reads decode nets near the
 west block's lower end (group g01, at the die's south edge) and ends at the
 registers near y = 130 um (groups g32 and g35), 138 um apart, which the
-spare buffer of group g16 bridges. A first mapping that took each gate's
+spare buffer of group g16 bridges. The NAND2 of ``rev3_3`` stands on
+group g35 and reads ``_17029_``, whose nearest wire runs 133 um away by the
+south edge. Its branch alone gave the OAI22's input 321.8 ps of slew
+against the 320 ps limit on the base that a fresh clone builds (run 069),
+so the spare buffer of group g00, 9.3 um from that wire, now drives it. A first mapping that took each gate's
 nearest spare of its own kind spread the cone over six groups and read
 -996 ps of setup at ``write_error``; the cost by added wire and the
 stand-ins brought it to -93.5 ps, and the repeater to a pass.
@@ -134,9 +143,13 @@ lost a pin (the two changed register inputs, the spares' tie nets and the
 repeated net) has its wires destroyed. A net that only gained the pins of
 used spares keeps its wires, on M6 and M7 too, and its new pins move to a
 branch net, which ends on a tap: a pin drawn on one of the kept net's M2 or
-M3 wires, the nearest first, else on M4. The touched nets get new guides on
-M2 to M5 (``5_1_edit.odb``). Eight nets keep their wires this way in run
-068. The stage fails if any cell was added, removed, resized or moved.
+M3 wires, the nearest first, else on M4. Where that tap lies more than 50
+um from the new pins, the free spare buffer nearest the tap takes the new
+pins on a net of its own, and the branch ends on the buffer's input, so
+that the kept net's driver sees a short branch. The touched nets get new
+guides on M2 to M5 (``5_1_edit.odb``). Eight nets keep their wires this way
+in run 069, one of them through a buffer. The stage fails if any cell was
+added, removed, resized or moved.
 
 3.2 Routing
 -----------
@@ -146,17 +159,24 @@ touched ones as a special net, with its shapes copied as special wires, and
 frees only signal nets with M1 to M3 wires over a used spare that have no
 wire on M6 or M7. Clock nets are always held. The router then routes on M2
 to M5 alone. Where it finds no way into a tap, every branch moves on to its
-next tap and routing starts again. Each routed branch then joins its kept
-net and the pins go back, and every held net gets its own wire back.
+next tap and routing starts again. Shorts and end-of-line keep-outs between
+a branch and its own kept net end with the join, which makes them one net.
+Any other violation between the two would stay, so that branch loses its
+wire, moves on to its next tap and is routed again. Each routed branch then
+joins its kept net and the pins go back, and every held net gets its own
+wire back.
 
 The router's check must then be clean but for the point overlaps where a
 branch meets its kept net, which it lists as overlaps of zero area on that
-net alone. They are written to ``rev3_route_junctions.rpt`` (three in run
-068) and judged by sign-off's DRC and LVS. The stage also fails if any
+net alone. They are written to ``rev3_route_junctions.rpt`` (four in run
+069) and judged by sign-off's DRC and LVS. The stage also fails if any
 touched, freed or kept net has different wires on M6 or above than in the
-base. In run 068, 41,224 nets were held, 8 freed over the used spares, and
-the first routing had no violation but the 14 between branches and their
-kept nets.
+base. In run 069, 40,402 nets were held and 9 freed over the used spares.
+The first routing left a cut spacing on V3 between the branch of
+``_17030_`` and its kept net's via beside the tap, which the join would
+have kept, so that branch moved from its M3 tap to an M2 tap of the same
+distance (18.3 um) and was routed again. The routing then had no violation
+but the 14 between branches and their kept nets.
 
 3.3 Timing, fill and GDS
 ------------------------
@@ -190,20 +210,21 @@ layers         yes     M6, V6 and M7, where the trunk and H-tree run
 
 ``make rev3-masks`` compares the two GDS files layer by layer, flat, and
 every subcell by name. The masks that changed are listed in the table
-below; every other layer and all 195 subcells are unchanged, and the check
-fails on any change outside M1 to M5 and V0 to V4.
+below; every other layer and all 194 subcells are unchanged, and the check
+fails on any change outside M1 to M5 and V0 to V4. M1 holds 13 more shapes,
+each drawn over an existing one, so its mask does not change.
 
 =========  ============  =================  ========================
 Mask       GDS layer     Changed polygons   Changed area (um2)
 =========  ============  =================  ========================
-M2         20/0          58                 1.158
-V1         21/0          64                 0.021
-V2         25/0          75                 0.024
-M3         30/0          67                 2.909
+M2         20/0          58                 0.639
+V1         21/0          79                 0.026
+V2         25/0          74                 0.024
+M3         30/0          67                 2.779
 V3         35/0          60                 0.026
-M4         40/0          41                 5.929
-V4         45/0          26                 0.015
-M5         50/0          13                 4.164
+M4         40/0          48                 6.954
+V4         45/0          38                 0.022
+M5         50/0          19                 4.414
 =========  ============  =================  ========================
 
 A chip built on the base would need eight new masks, M2 to M5 and V1 to V4.
