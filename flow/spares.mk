@@ -107,6 +107,14 @@ fabric-spare-views fabric-spare-picture: fabric-spare-%: fabric-1ghz-place slice
 
 fabric-spare-gds: slice-spare-gds
 
+# The whole top, cells grey and the spare groups outlined blue
+.PHONY: fabric-spare-map
+fabric-spare-map:
+	@python3 scripts/eco_picture.py --released $(FABRIC_SPARE_DIR)/6_final.def --revised $(FABRIC_SPARE_DIR)/6_final.def \
+	  $(addprefix --lef ,$(CELL_LEFS)) --spares /dev/null --area 0 0 535.68 267.84 --scale 2 \
+	  --out $(FABRIC_SPARE_DIR)/6_final_spares.png
+	@echo "picture: $(FABRIC_SPARE_DIR)/6_final_spares.png"
+
 # ----------------------------------------------------------------------------
 # Early sign-off
 # ----------------------------------------------------------------------------
