@@ -353,9 +353,9 @@ below.
 No.  Failing case                                        Severity  Fix                                                 Covered by
 ===  ==================================================  ========  ==================================================  =========================================
 G1   The grade signs off +1.6 ps of hold on an AXI4-     High      The base's top closes with at least +6 ps in both   ``hold_slack_ns`` goal of the base's
-     Lite input (shift, SS) and +3.0 ps on a scan input            modes at SS and FF, and revision 3's timing stage   top, run 067; the timing report stage
-     (FF). A 1.5 ps disturbance from an edit then                  runs as a report that fails on any cell it would    and sign-off of revision 3, run 068
-     starts a repair whose hold cells break the base               add
+     Lite input (shift, SS) and +3.0 ps on a scan input            modes at SS and FF, and revision 3's timing stage   top, runs 067 and 069; the timing
+     (FF). A 1.5 ps disturbance from an edit then                  runs as a report that fails on any cell it would    report stage and sign-off of revision
+     starts a repair whose hold cells break the base               add                                                 3, runs 068 and 069
      layers
 G2   Nothing bounded the ECO's routing: the router       High      Every net but the change's is held, only signal     Revision 3's ``frozen`` check with
      moves neighbours and clock trunks, and a moved                nets over a used spare are freed, the change is     ``base_layers``, ``clock_tree`` and
@@ -369,9 +369,9 @@ G3   A spare scan flop fails the own checks either way:  Medium    Spares are a 
 G4   Spare area was understated, and the count did not   Low       Groups follow from reach, straight-line between     Trial, run 066; ``cell_area_um2``
      follow from reach                                             centres, and their area from the LEF (0.991 um2 a   goals of the base, run 067
                                                                    group)
-G5   CI would grow past its 20-minute aim with two more  Medium    The base's early runs read the spare stage's DEF,   CI time, run 068: 30 min 20 s, of which
-     placements                                                    with no synthesis or placement of their own         the base's early runs 169 s and
-                                                                                                                       revision 3's mutants 472 s (aim missed)
+G5   CI would grow past its 20-minute aim with two more  Medium    The base's early runs read the spare stage's DEF,   CI time: 30 min 20 s in run 068 (aim
+     placements                                                    with no synthesis or placement of their own; CI's   missed), 12 min 11 s in run 069 with
+                                                                   steps run in three lanes                            the lanes
 H1   The first patch copied 64 gates, most of them the   Medium    A changed input that is its released net joined by  Netlist patch, run 068: 11 gates
      read multiplexer of ``axi_rdata[0]``, from the                OR with one routed net, or the AND of two, takes    and one repeater
      synthesis onto spare kinds                                    one OR of spares; a complement takes an inverter

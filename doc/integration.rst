@@ -514,6 +514,6 @@ slice. Both tops get an abstract LEF.
 -----------------
 
 The base's top keeps at least +6 ps of hold at sign-off in both modes at SS
-and FF (+10.5 ps in run 067, at FF on a coprocessor input), so that a small
+and FF (+10.9 ps at FF in run 069), so that a small
 edit in the west block needs no repair. The reserve is spent by the
 change: revision 3's own timing report reads the constraints as they stand.

@@ -228,3 +228,28 @@ M5         50/0          19                 4.414
 =========  ============  =================  ========================
 
 A chip built on the base would need eight new masks, M2 to M5 and V1 to V4.
+
+5. Timing
+=========
+
+Sign-off's worst slacks of the base and of revision 3, both from run 069,
+are listed in the table below (ps). The change's paths start and end in
+the AXI4-Lite registers on cfg_clk, at half the core clock's frequency,
+and the hold reserve of the base stays whole.
+
+=======================  ==============  ==============
+Mode and corner          Base            Revision 3
+=======================  ==============  ==============
+func SS setup / hold     +47.6 / +28.4   +49.4 / +28.4
+func FF setup / hold     +207.0 / +10.9  +207.0 / +10.9
+shift SS hold            +25.0           +26.5
+shift FF hold            +10.9           +10.9
+Flat timing, func SS     +47.8           +46.1
+setup (own check)
+=======================  ==============  ==============
+
+The worst setup path of both lies outside the change, from the
+coprocessor input ``cop_rsp_id[11]`` into the response crossbar's skid
+buffer of port 1. It reads 1.8 ps more in revision 3, for a reason that
+was not traced. The timing report stage read no slew, capacitance or
+fanout miss on revision 3 once the far tap of ``_17029_`` was buffered.

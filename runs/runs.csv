@@ -64,3 +64,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
 066-spares-trial,2026-12-25,route,41.9,0.0,6.7,0,-,-,4869.8
 067-base-signoff,2026-12-25,signoff,34.9,0.0,10.5,0,0,36266,4869.8
 068-rev3-eco,2026-12-25,signoff,34.8,0.0,10.5,0,0,36266,4869.8
+069-release-1-4,2026-12-26,signoff,47.6,0.0,10.9,0,0,35446,4772.6
