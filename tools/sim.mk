@@ -43,12 +43,15 @@ $(XPROP_DIR)/cells/cells_slvt.v: $(XPROP_LOGIC_CELLS) tools/sim.mk
 # Run
 # ----------------------------------------------------------------------------
 # Specify blocks are off, so cells switch at once and only values are judged.
-# $(1) run folder, $(2) design files, $(3) testbench if not the released
-# one; leaves the exit code in $$status
-xprop_run = mkdir -p $(1) && \
-  printf '%s\n' $(XPROP_CELLS) $(XPROP_MODELS) $(2) $(or $(3),$(XPROP_TB)) > $(1)/files.f && \
-  status=0; $(call run_sim,$(1)/files.f,$(XPROP_TOP),$(XPROP_SEED)) -nospecify \
-    --threads $(XPROP_THREADS) --build-threads $(XPROP_THREADS) > $(1)/sim.log 2>&1 || status=$$?; \
+# $(1) run folder, $(2) design files, $(3) testbench, $(4) its top; leaves
+# the exit code in $$status
+sim_run = mkdir -p $(1) && \
+  printf '%s\n' $(XPROP_CELLS) $(XPROP_MODELS) $(2) $(3) > $(1)/files.f && \
+  status=0; $(call run_sim,$(1)/files.f,$(4),$(XPROP_SEED)) -nospecify \
+    --threads $(XPROP_THREADS) --build-threads $(XPROP_THREADS) > $(1)/sim.log 2>&1 || status=$$?
+
+# $(1) run folder, $(2) design files, $(3) testbench if not the released one
+xprop_run = $(call sim_run,$(1),$(2),$(or $(3),$(XPROP_TB)),$(XPROP_TOP)); \
   grep -E '^xprop: [0-9]+ core cycles' $(1)/sim.log; \
   echo "xprop: exit $$status, log $(1)/sim.log"
 
@@ -147,16 +150,11 @@ test-xprop-rev3: $(XPROP_CELLS) rev3-sources
 SURVIVOR_DIR     := build/survivor
 SURVIVOR_TB      := tests/survivors/lcf_slice_release_tb.sv
 SURVIVOR_TOP     := lcf_slice_release_tb
-SURVIVOR_SEED    := 1
-SURVIVOR_THREADS := 4
 SURVIVOR_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lcf_slice.json"))["files"]))')
 SURVIVOR_MUTANTS := 25 0 35
 
-# $(1) run folder, $(2) design files; leaves the exit code in $$status
-survivor_run = mkdir -p $(1) && \
-  printf '%s\n' $(XPROP_CELLS) $(XPROP_MODELS) $(2) $(SURVIVOR_TB) > $(1)/files.f && \
-  status=0; $(call run_sim,$(1)/files.f,$(SURVIVOR_TOP),$(SURVIVOR_SEED)) -nospecify \
-    --threads $(SURVIVOR_THREADS) --build-threads $(SURVIVOR_THREADS) > $(1)/sim.log 2>&1 || status=$$?; \
+# $(1) run folder, $(2) design files
+survivor_run = $(call sim_run,$(1),$(2),$(SURVIVOR_TB),$(SURVIVOR_TOP)); \
   grep -E '^survivor: (PASS|FAIL)' $(1)/sim.log | cut -c1-240; \
   echo "survivor: exit $$status, log $(1)/sim.log"
 
