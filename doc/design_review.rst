@@ -370,7 +370,7 @@ G4   Spare area was understated, and the count did not   Low       Groups follow
      follow from reach                                             centres, and their area from the LEF (0.991 um2 a   goals of the base, run 067
                                                                    group)
 G5   CI would grow past its 20-minute aim with two more  Medium    The base's early runs read the spare stage's DEF,   CI time: 30 min 20 s in run 068 (aim
-     placements                                                    with no synthesis or placement of their own; CI's   missed), 12 min 11 s in run 069 with
+     placements                                                    with no synthesis or placement of their own; CI's   missed), 11 min 38 s in run 069 with
                                                                    steps run in three lanes                            the lanes
 H1   The first patch copied 64 gates, most of them the   Medium    A changed input that is its released net joined by  Netlist patch, run 068: 11 gates
      read multiplexer of ``axi_rdata[0]``, from the                OR with one routed net, or the AND of two, takes    and one repeater

@@ -62,8 +62,11 @@ spares), the base's top (560) and revision 3 (560, 13 in use).
 The memory peaked at 44.3 GB of 47 GB while the base and revision 3 were
 signed off side by side. CI (``.ci/run`` with an empty home) ran on a
 fresh clone of ``07b6cf8``, starting while the release's own checks and
-hand-off ran, and passed 35 of 35 steps in 12 min 11 s, against 30 min 20 s
-in run 068. The steps now run in three lanes.
+hand-off ran, and passed 35 of 35 steps in 12 min 11 s. On a fresh clone
+of ``89d49ec``, with nothing else on the machine, it passed 35 of 35 in
+11 min 38 s, against 30 min 20 s in run 068. The steps now run in three
+lanes, and the longest lane is revision 3's function and mutant checks
+with the simulations.
 
 2. Layouts against earlier runs
 ===============================
@@ -195,6 +198,4 @@ first ``u_axi_regs.ar_addr[0]``).
 The hand-off's stand-alone SDC files are read back, not compared with
 sign-off's timing. Capture at the functional clock is not timed. The mask
 comparison of revision 3 is not part of ``make release`` and ran in the
-working build. CI's 12 min 11 s was measured while the release's last own
-checks and hand-off ran beside it for about ten minutes, so it is an upper
-bound for an idle machine.
+working build.
