@@ -54,8 +54,10 @@ pin_order, outline and the layers M6, V6 and M7 with 0 changes. The base's
 top now also passes ``record``, which compares its figures with the rows
 that run 067 wrote to ``runs/signoff.csv`` (cell area 4,772.6 against
 4,869.8 um2, setup +47.6 against +34.9 ps, both within the check's
-tolerance). Those rows still hold run 067's and run 068's figures,
-because this run did not record. The hand-off read its 54 stand-alone SDC
+tolerance). After the release, both were signed off again in the working
+build, on layouts byte-equal to the release's, with ``--record`` (SIGNOFF
+PASS, 31 checks each, ``record`` not applicable while recording), and
+their rows in ``runs/signoff.csv`` now hold this run's figures. The hand-off read its 54 stand-alone SDC
 files with 0 warnings and wrote the spare lists of the base's slice (290
 spares), the base's top (560) and revision 3 (560, 13 in use).
 

@@ -46,19 +46,19 @@ lcf_fabric_1ghz_rev3,bench_lone_lookup_rate,0.437
 lcf_fabric_1ghz_rev3,bench_lookup_rate,1
 lcf_fabric_1ghz_rev3,bench_request_latency,6
 lcf_fabric_1ghz_rev3,bench_result_latency,8
-lcf_fabric_1ghz_rev3,cell_area_um2,4869.81
+lcf_fabric_1ghz_rev3,cell_area_um2,4772.59
 lcf_fabric_1ghz_rev3,core_area_um2,141746
 lcf_fabric_1ghz_rev3,die_area_um2,143477
 lcf_fabric_1ghz_rev3,excepted_endpoints,8
 lcf_fabric_1ghz_rev3,exceptions,8
-lcf_fabric_1ghz_rev3,hold_slack_ns,0.010522
+lcf_fabric_1ghz_rev3,hold_slack_ns,0.010929
 lcf_fabric_1ghz_rev3,max_delays_ns,11
 lcf_fabric_1ghz_rev3,period_ns,1
-lcf_fabric_1ghz_rev3,power_mw,330.109
-lcf_fabric_1ghz_rev3,setup_slack_ns,0.033742
+lcf_fabric_1ghz_rev3,power_mw,330.036
+lcf_fabric_1ghz_rev3,setup_slack_ns,0.049353
 lcf_fabric_1ghz_rev3,synth_cells,18373
 lcf_fabric_1ghz_rev3,timed_endpoints,31238
-lcf_fabric_1ghz_rev3,wire_length_um,689680
+lcf_fabric_1ghz_rev3,wire_length_um,688793
 lcf_fabric_1ghz_spare,bench_beat_rate,0.453
 lcf_fabric_1ghz_spare,bench_burst_result_rate,4
 lcf_fabric_1ghz_spare,bench_cycles,3018
@@ -66,19 +66,19 @@ lcf_fabric_1ghz_spare,bench_lone_lookup_rate,0.437
 lcf_fabric_1ghz_spare,bench_lookup_rate,1
 lcf_fabric_1ghz_spare,bench_request_latency,6
 lcf_fabric_1ghz_spare,bench_result_latency,8
-lcf_fabric_1ghz_spare,cell_area_um2,4869.81
+lcf_fabric_1ghz_spare,cell_area_um2,4772.59
 lcf_fabric_1ghz_spare,core_area_um2,141746
 lcf_fabric_1ghz_spare,die_area_um2,143477
 lcf_fabric_1ghz_spare,excepted_endpoints,8
 lcf_fabric_1ghz_spare,exceptions,8
-lcf_fabric_1ghz_spare,hold_slack_ns,0.010522
+lcf_fabric_1ghz_spare,hold_slack_ns,0.010929
 lcf_fabric_1ghz_spare,max_delays_ns,11
 lcf_fabric_1ghz_spare,period_ns,1
-lcf_fabric_1ghz_spare,power_mw,330.108
-lcf_fabric_1ghz_spare,setup_slack_ns,0.034907
+lcf_fabric_1ghz_spare,power_mw,330.036
+lcf_fabric_1ghz_spare,setup_slack_ns,0.047584
 lcf_fabric_1ghz_spare,synth_cells,18446
 lcf_fabric_1ghz_spare,timed_endpoints,31238
-lcf_fabric_1ghz_spare,wire_length_um,689047
+lcf_fabric_1ghz_spare,wire_length_um,688145
 lcf_fabric_compact,bench_beat_rate,0.453
 lcf_fabric_compact,bench_burst_result_rate,4
 lcf_fabric_compact,bench_cycles,3018
