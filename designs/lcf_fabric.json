@@ -9,6 +9,7 @@
     "rtl/distributor.sv",
     "rtl/distributor_lane.sv",
     "rtl/eng_ingress.sv",
+    "rtl/entry_quota.sv",
     "rtl/event_counters.sv",
     "rtl/ingress_arbiter.sv",
     "rtl/lcf_fabric.sv",

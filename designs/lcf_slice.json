@@ -7,6 +7,7 @@
     "rtl/sram_64x28.sv",
     "rtl/sram_128x64.sv",
     "rtl/eng_ingress.sv",
+    "rtl/entry_quota.sv",
     "rtl/ingress_arbiter.sv",
     "rtl/merge_cam.sv",
     "rtl/miss_queue.sv",

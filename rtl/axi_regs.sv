@@ -75,7 +75,7 @@ module axi_regs
 
   assign aw_take      = axi_awvalid & axi_awready;
   assign w_take       = axi_wvalid & axi_wready;
-  assign write_go     = aw_held & w_held & (~axi_bvalid | axi_bready);
+  assign write_go     = cfg_open & aw_held & w_held & (~axi_bvalid | axi_bready);
   assign aw_held_next = aw_take | (aw_held & ~write_go);
   assign w_held_next  = w_take | (w_held & ~write_go);
 
@@ -144,7 +144,7 @@ module axi_regs
   // ==========================================================================
 
   assign ar_take      = axi_arvalid & axi_arready;
-  assign read_go      = ar_held & (~axi_rvalid | axi_rready);
+  assign read_go      = cfg_open & ar_held & (~axi_rvalid | axi_rready);
   assign ar_held_next = ar_take | (ar_held & ~read_go);
 
   always_ff @(posedge cfg_clk) begin

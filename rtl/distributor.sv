@@ -15,8 +15,12 @@ module distributor
   // Entries and appends
   input  logic [ENTRIES*4-1:0]          entry_beats,
   input  logic                          append_valid,
+  input  logic [1:0]                    append_port,
   input  logic [ENTRY_BITS-1:0]         append_entry,
   output logic [ENTRIES-1:0]            entry_empty,
+  output logic [PORTS*ENTRIES-1:0]      entry_held,
+  output logic [PORTS-1:0]              lane_node,
+  output logic [PORTS*4-1:0]            lane_credits,
 
   // Waiter lists
   input  logic [PORTS-1:0]              port_busy,
@@ -73,7 +77,9 @@ module distributor
       .result_send    (result_send[p]),
       .eng_rsp_valid  (eng_rsp_valid[p]),
       .eng_rsp_tag    (eng_rsp_tag[p*TAG_BITS +: TAG_BITS]),
-      .eng_rsp_data   (eng_rsp_data[p*DATA_BITS +: DATA_BITS])
+      .eng_rsp_data   (eng_rsp_data[p*DATA_BITS +: DATA_BITS]),
+      .node_held      (lane_node[p]),
+      .credit_count   (lane_credits[4*p +: 4])
     );
   end
 
@@ -91,6 +97,8 @@ module distributor
     for (genvar p = 0; p < PORTS; p++) begin : g_port
       assign list_waiting[p] = head_valid[p*LISTS + 4*e +: 4] != '0;
       assign lane_holds[p]   = lane_busy[p] & (lane_entry[p*ENTRY_BITS +: ENTRY_BITS] == ENTRY_BITS'(e));
+
+      assign entry_held[p*ENTRIES + e] = list_waiting[p] | lane_holds[p] | (append_here & (append_port == 2'(p)));
     end
 
     assign append_here    = append_valid & (append_entry == ENTRY_BITS'(e));

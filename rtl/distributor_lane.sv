@@ -36,7 +36,11 @@ module distributor_lane
   output logic                     result_send,
   output logic                     eng_rsp_valid,
   output logic [TAG_BITS-1:0]      eng_rsp_tag,
-  output logic [DATA_BITS-1:0]     eng_rsp_data
+  output logic [DATA_BITS-1:0]     eng_rsp_data,
+
+  // Waiter held and credits, for the entry bound
+  output logic                     node_held,
+  output logic [3:0]               credit_count
 );
 
   typedef logic [ENTRY_BITS-1:0] entry_t;
@@ -227,6 +231,9 @@ module distributor_lane
   logic result_clk;
 
   assign send        = node_live & beat_ready & credit_nonzero & open;
+
+  assign node_held    = node_live;
+  assign credit_count = credits;
   assign result_send = send;
 
   always_ff @(posedge core_clk) begin

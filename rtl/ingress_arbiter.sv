@@ -17,6 +17,7 @@ module ingress_arbiter
 
   // Back and CAM conditions
   input  logic [PORTS-1:0]          node_ok,
+  input  logic [PORTS-1:0]          entry_ok,
   input  logic                      lookup_hold,
 
   // Grant into the lookup register
@@ -36,7 +37,7 @@ module ingress_arbiter
   // Round-robin pick
   // ==========================================================================
 
-  assign request = lookup_valid & node_ok & {PORTS{ctl_enable & ~lookup_hold}};
+  assign request = lookup_valid & node_ok & entry_ok & {PORTS{ctl_enable & ~lookup_hold}};
 
   // Ports above the last grant come first, then the rest from port 0.
   always_comb begin

@@ -116,7 +116,10 @@ module lcf_slice
   // ==========================================================================
 
   logic [PORTS-1:0]             node_ok;
+  logic [PORTS-1:0]             entry_ok;
   logic                         lookup_hold;
+  logic                         lookup_full;
+  logic [1:0]                   lookup_owner;
   logic                         grant_valid;
   logic [1:0]                   grant_port;
   logic [REQ_BITS-1:0]          grant_data;
@@ -141,6 +144,7 @@ module lcf_slice
     .lookup_data  (lookup_data),
     .lookup_take  (lookup_take),
     .node_ok      (node_ok),
+    .entry_ok     (entry_ok),
     .lookup_hold  (lookup_hold),
     .grant_valid  (grant_valid),
     .grant_port   (grant_port),
@@ -155,6 +159,8 @@ module lcf_slice
     .grant_port      (grant_port),
     .grant_data      (grant_data),
     .lookup_hold     (lookup_hold),
+    .lookup_full     (lookup_full),
+    .lookup_owner    (lookup_owner),
     .append_valid    (append_valid),
     .append_port     (append_port),
     .append_entry    (append_entry),
@@ -221,6 +227,9 @@ module lcf_slice
   logic [PORTS-1:0]            read_next;
   logic [PORTS*NODE_WIDTH-1:0] read_data;
 
+  // Free nodes of each port that no grant has taken
+  logic [PORTS*(NODE_BITS+1)-1:0] node_room;
+
   for (genvar p = 0; p < PORTS; p++) begin : g_list
     assign port_busy[p] = append_valid & (append_port == 2'(p));
 
@@ -230,6 +239,7 @@ module lcf_slice
       .scan_en      (scan_en),
       .grant_valid  (grant_valid & (grant_port == 2'(p))),
       .node_ok      (node_ok[p]),
+      .node_room    (node_room[p*(NODE_BITS+1) +: NODE_BITS+1]),
       .append_valid (port_busy[p]),
       .append_entry (append_entry),
       .append_beat  (append_beat),
@@ -253,6 +263,9 @@ module lcf_slice
   logic [PORTS-1:0]         beat_request;
   logic [PORTS-1:0]         beat_served;
   logic [4*DATA_BITS-1:0]   bank_data;
+  logic [PORTS*ENTRIES-1:0] entry_held;
+  logic [PORTS-1:0]         lane_node;
+  logic [PORTS*4-1:0]       lane_credits;
 
   line_buffer u_line_buffer (
     .core_clk     (core_clk),
@@ -277,8 +290,12 @@ module lcf_slice
     .eng_rsp_credit (eng_rsp_credit),
     .entry_beats    (entry_beats),
     .append_valid   (append_valid),
+    .append_port    (append_port),
     .append_entry   (append_entry),
     .entry_empty    (entry_empty),
+    .entry_held     (entry_held),
+    .lane_node      (lane_node),
+    .lane_credits   (lane_credits),
     .port_busy      (port_busy),
     .head_valid     (head_valid),
     .detach_valid   (detach_valid),
@@ -295,6 +312,22 @@ module lcf_slice
     .eng_rsp_valid  (eng_rsp_valid),
     .eng_rsp_tag    (eng_rsp_tag),
     .eng_rsp_data   (eng_rsp_data)
+  );
+
+  // ==========================================================================
+  // Entry bound
+  // ==========================================================================
+
+  entry_quota u_quota (
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .entry_held          (entry_held),
+    .lookup_full     (lookup_full),
+    .lookup_owner    (lookup_owner),
+    .node_room           (node_room),
+    .lane_node           (lane_node),
+    .lane_credits        (lane_credits),
+    .entry_ok            (entry_ok)
   );
 
 endmodule

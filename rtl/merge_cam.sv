@@ -15,6 +15,8 @@ module merge_cam
   input  logic [1:0]                    grant_port,
   input  logic [REQ_BITS-1:0]           grant_data,
   output logic                          lookup_hold,
+  output logic                          lookup_full,
+  output logic [1:0]                    lookup_owner,
 
   // Append command to the waiter lists
   output logic                          append_valid,
@@ -85,6 +87,9 @@ module merge_cam
   // so the compare stays off the grant path. Hits then complete at one lookup
   // every other cycle, and a miss holds the register until an entry frees.
   assign lookup_hold = lookup_valid & ~next_free_valid;
+
+  assign lookup_full  = lookup_valid;
+  assign lookup_owner = lookup_port;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

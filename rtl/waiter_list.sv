@@ -13,6 +13,7 @@ module waiter_list
   // Node reservation
   input  logic                    grant_valid,
   output logic                    node_ok,
+  output logic [NODE_BITS:0]      node_room,
 
   // Append command for this port
   input  logic                    append_valid,
@@ -238,6 +239,10 @@ module waiter_list
       node_ok    <= unreserved_next != '0;
     end
   end
+
+  // The node that returns this cycle is counted here, since the lane
+  // already holds its waiter.
+  assign node_room = unreserved + (NODE_BITS+1)'(release_valid);
 
   // ==========================================================================
   // Checks
