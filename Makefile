@@ -48,8 +48,9 @@ LAYOUT_ENV = SCAN_EN_FREE=1 PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)
              DESIGN=$(SLICE) SDC='$(SLICE_SDC)' RESULTS=$(SLICE_DIR) REPORTS=$(REPORTS) \
              ABSTRACT=$(SLICE_DIR)/abstract$(if $(SLICE_PIN_SOURCE), PIN_SOURCE_DEF=$(SLICE_PIN_SOURCE))$(if $(SLICE_LEAF_SINKS), CTS_LEAF_SINKS=$(SLICE_LEAF_SINKS))$(if $(SLICE_SLEW_LIMIT), SLEW_LIMIT_PS=$(SLICE_SLEW_LIMIT))
 
-# A slice laid out again keeps the pins of a released floorplan's DEF.
-SLICE_PIN_SOURCE ?=
+# A slice keeps the pins of release 1.0's floorplan, from a table written by
+# scripts/pin_table.py, or those of another floorplan's DEF.
+SLICE_PIN_SOURCE ?= flow/lcf_slice/released_pins.def
 SLICE_PIN_FILES   = $(if $(SLICE_PIN_SOURCE),flow/common/copy_pins.tcl $(SLICE_PIN_SOURCE))
 
 # The clock tree starts from the placement, or from a stage between them

@@ -20,6 +20,7 @@ COMPACT_RTL      := $(addprefix $(REV2_SRC)/,$(FABRIC_RTL))
 
 # Its hold at FF is repaired once more in a session of FF alone (run 060).
 COMPACT_MAKE = $(MAKE) --no-print-directory FABRIC_DIR=$(COMPACT_DIR) FABRIC_RTL='$(COMPACT_RTL)' \
+               FABRIC_PIN_SOURCE=flow/lcf_fabric_compact/released_pins.def \
                FABRIC_SETTINGS=$(COMPACT_SETTINGS) SLICE_ROUTE_LEF=$(SLICE_ROUTE_LEF) \
                SLICE_TYPICAL_LIB=$(SLICE_TYPICAL_LIB) FABRIC_FINAL_FROM=5_3_fast_hold
 

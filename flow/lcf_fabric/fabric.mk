@@ -54,8 +54,9 @@ TYPICAL_LIB_FILES := $(call cell_libs,LVT,TT) $(call logic_libs,SLVT,TT)
 # Placement is timed at SS alone. FF joins with the clock tree.
 FABRIC_CORNERS ?= slow
 
-# A top laid out again keeps the pins of a released floorplan's DEF.
-FABRIC_PIN_SOURCE ?=
+# The top keeps the pins of release 1.0's floorplan, from a table written by
+# scripts/pin_table.py, or those of another floorplan's DEF.
+FABRIC_PIN_SOURCE ?= flow/lcf_fabric/released_pins.def
 PIN_SOURCE_FILES   = $(if $(FABRIC_PIN_SOURCE),flow/common/copy_pins.tcl $(FABRIC_PIN_SOURCE))
 
 # The stage that the clock tree starts from

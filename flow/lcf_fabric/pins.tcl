@@ -5,8 +5,9 @@
 
 set block [ord::get_db_block]
 
-# A top laid out again for another speed grade keeps the released pins,
-# copied from the released floorplan, so that the chip takes either.
+# Every top keeps the pins of its released floorplan, read from a table of
+# them, so that the chip takes it unchanged. The pin placer below orders
+# pins by the netlist, so without the table a changed netlist moves them.
 if {[info exists ::env(PIN_SOURCE_DEF)]} {
   source flow/common/copy_pins.tcl
   lcf::copy_pins $::env(PIN_SOURCE_DEF)

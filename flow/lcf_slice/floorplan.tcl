@@ -91,8 +91,9 @@ source flow/lcf_slice/pdn.tcl
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# A slice laid out again for another speed grade keeps the released pins,
-# copied from the released floorplan, so that the fabric takes either.
+# Every slice keeps the pins of release 1.0's floorplan, read from a table
+# of them, so that the fabric takes any slice. The pin placer below orders
+# pins by the netlist, so without the table a changed netlist moves them.
 if {[info exists ::env(PIN_SOURCE_DEF)]} {
   source flow/common/copy_pins.tcl
   lcf::copy_pins $::env(PIN_SOURCE_DEF)
