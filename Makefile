@@ -173,6 +173,34 @@ slice-abstract:  $(SLICE_DIR)/abstract/lcf_slice_slow.lib
 include flow/spares.mk
 
 # ----------------------------------------------------------------------------
+# Testbench copies
+# ----------------------------------------------------------------------------
+# The released testbench stays as it is. The runs added since are a patch,
+# applied here to a copy for both levels and in revision 2's sources after
+# its own bench patch.
+BENCH_SRC     := build/bench_src
+BENCH_PATCHES := eco/05_bench_mends.patch
+BENCH_COPIED  := $(sort $(wildcard tb/*.sv tb/*/*.sv tb/*/*.svh))
+
+.PHONY: bench-sources
+
+$(BENCH_SRC)/stamps/sources.sha: FORCE
+	$(call content_stamp,$(BENCH_COPIED) $(BENCH_PATCHES),$(BENCH_PATCHES))
+
+$(BENCH_SRC)/applied.txt: $(BENCH_SRC)/stamps/sources.sha
+	@rm -rf $(BENCH_SRC)/tb
+	@cp --parents $(BENCH_COPIED) $(BENCH_SRC)/
+	@rm -f $@.tmp
+	@for p in $(BENCH_PATCHES); do \
+	  patch -d $(BENCH_SRC) -p1 --no-backup-if-mismatch -s < $$p || { echo "bench: $$p does not apply"; exit 1; }; \
+	  echo "$$p" >> $@.tmp; \
+	done
+	@mv $@.tmp $@
+	@echo "bench sources: $(words $(BENCH_PATCHES)) patches applied in $(BENCH_SRC)"
+
+bench-sources: $(BENCH_SRC)/applied.txt
+
+# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 # The slice through global placement, then the checks on the placed layout:

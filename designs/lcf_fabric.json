@@ -53,12 +53,14 @@
     "top": "lcf_fabric_tb",
     "files": [
       "model/lcf_model_pkg.sv",
-      "tb/fabric/fabric_tb_pkg.sv",
-      "tb/lcf_fabric_tb.sv",
+      "build/bench_src/tb/fabric/fabric_tb_pkg.sv",
+      "build/bench_src/tb/lcf_fabric_tb.sv",
       "tb/models/fakeram7_64x28.sv",
       "tb/models/fakeram7_128x64.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/bench_src/tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -70,7 +72,9 @@
       "+test=reset_sweep",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=cfg_phase_hold"
+      "+test=cfg_phase_hold",
+      "+test=credit_hold",
+      "+test=cfg_reset_held"
     ],
     "timescale": "1ns/1ps"
   },

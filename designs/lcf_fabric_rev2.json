@@ -58,7 +58,9 @@
       "build/rev2_src/tb/models/fakeram7_64x28.sv",
       "build/rev2_src/tb/models/fakeram7_128x64.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/rev2_src/tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -71,7 +73,9 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=cfg_phase_hold",
-      "+test=axi_map"
+      "+test=axi_map",
+      "+test=credit_hold",
+      "+test=cfg_reset_held"
     ],
     "timescale": "1ns/1ps"
   },

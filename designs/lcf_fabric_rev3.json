@@ -58,7 +58,9 @@
       "build/rev3_src/tb/models/fakeram7_64x28.sv",
       "build/rev3_src/tb/models/fakeram7_128x64.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/rev3_src/tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -72,7 +74,9 @@
       "+test=random +seed=2",
       "+test=cfg_phase_hold",
       "+test=axi_map",
-      "+test=axi_read_only"
+      "+test=axi_read_only",
+      "+test=credit_hold",
+      "+test=cfg_reset_held"
     ],
     "timescale": "1ns/1ps"
   },

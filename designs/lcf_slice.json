@@ -37,10 +37,10 @@
       "tb/models/fakeram7_64x28.sv",
       "tb/models/fakeram7_128x64.sv",
       "model/lcf_model_pkg.sv",
-      "tb/lcf_slice_tb.sv"
+      "build/bench_src/tb/lcf_slice_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/bench_src/tb"
     ],
     "data": [],
     "seconds": 10,
@@ -55,7 +55,8 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=reset +seed=1",
-      "+test=reset +seed=2"
+      "+test=reset +seed=2",
+      "+test=credit_hold +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

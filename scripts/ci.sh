@@ -28,9 +28,11 @@ step() {
 }
 
 # Patched copies of revisions 2 and 3, read by both function lanes and by
-# the grade's and the derivative's layouts
-step rev2_sources make rev2-sources
-step rev3_sources make rev3-sources
+# the grade's and the derivative's layouts, and the testbench copy of both
+# levels with the runs added since the release
+step rev2_sources  make rev2-sources
+step rev3_sources  make rev3-sources
+step bench_sources make bench-sources
 
 # Two function lanes of six threads beside the layout lane, whose eight
 # threads are pinned. The layout lane ends first and leaves its cores to
@@ -98,6 +100,6 @@ wait
 
 passed=$(grep -lx PASS build/ci/results/* | wc -l)
 failed=$(grep -Lx PASS build/ci/results/* | wc -l)
-expected=35
+expected=36
 echo "ci: ${passed} passed, ${failed} failed, of ${expected} steps"
 [ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
