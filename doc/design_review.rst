@@ -61,8 +61,9 @@ R12  Four 116 um slices with 10 um channels leave 14 um  Medium    Channels and 
                                                                                                                         11.42 um)
 R13  A lone engine sustains half a lookup per cycle      Medium    None. The requirements fix one single-port 64x28    ``slice test=workload``
                                                                    per engine port, and each waiter needs a write      (``FIGURE lone_lookup_rate`` 0.436)
-                                                                   and a read. The one-per-cycle rate is the
-                                                                   slice's, with two or more ports offering
+                                                                   and a read. One per cycle is the slice's
+                                                                   workload figure with four ports offering, and
+                                                                   two ports reach less (specification 2.6)
 ===  ==================================================  ========  ==================================================  =========================================
 
 2. Second review
@@ -90,9 +91,9 @@ S4   A core reset alone leaves an engine with unread     High      ``core_rst_n`
      the engine's result buffer overflows and waiting               both sides, waiting lookups cancelled, no credit
      threads are stranded                                           or request until the ports open
 D1   The distributor change itself: a lane detaching a   High      An append to a list wins over a detach of it in     ``slice test=merge``, ``slice test=random``,
-     list in the cycle an append lands on it would lose             that cycle, and a lane reads a node only when it    ``make model``
-     the new node, and a lane that read a node without              holds a credit
-     a credit would have to hold it
+     list in the cycle an append lands on it would lose             that cycle. A lane holds at most one node that it   ``make model``
+     the new node, and a lane that read a node without              read without a credit, the head of the list that
+     a credit would have to hold it                                 it detached last (specification 2.4)
 ===  ==================================================  ========  ==================================================  =========================================
 
 
@@ -399,3 +400,43 @@ H8   On that base a branch's via met its kept net's via  Medium    A branch with
      beside the tap: a cut spacing that the join keeps             end-of-line keep-out against its kept net moves on
                                                                    to its next tap and is routed again
 ===  ==================================================  ========  ==================================================  =========================================
+
+9. Function mends (release 1.5), one reviewer
+=============================================
+
+The entry bound and the cfg reset's drop of held accesses were reviewed
+from the requirements and the specification alone. The findings are listed
+in the table below.
+
+===  ==================================================  ========  ==================================================  =========================================
+No.  Failing case                                        Severity  Fix                                                 Covered by
+===  ==================================================  ========  ==================================================  =========================================
+M1   As first worded, the waiters beyond the credits     High      The specification counts every waiter until its     ``slice test=credit_hold``; the
+     could be read to leave out a node between its                 result is sent (nodes taken or reserved, except     reviewer's case as a probe, run 070:
+     read and its send. A port with 4 credits walking              one in the cycle that it returns to the pool, and   35 entries kept, port 0's miss takes
+     a list, with one waiter in each of 34 other                   the node that the lane holds), as the RTL does      the 36th (none on the unmended RTL)
+     entries, would then be granted into all 36
+M2   The bound can hold all four ports while entries     Medium    The lookup-rate condition excludes a port held by   ``slice test=workload``, figures
+     and nodes are free (each port waiting in 34                   the bound, and a lookup held by the bound is        unchanged, run 070
+     PENDING entries with 42 waiters and 8 credits),               outside the latency budgets (specification 2.2
+     which neither the lookup-rate condition nor the               and 2.6)
+     latency budgets excluded
+M3   "Either count at most 33" read as the smaller or    Low       The smaller count, taken from the state of the      Specification 2.2
+     both, from registers or from the state                        cycle
+M4   The claim that no bound covers two ports rested on  Low       The specification names the check of ``fabric       ``fabric test=shared_stale``
+     an unstated check                                             test=shared_stale``: a line request for each of
+                                                                   the 36 entries, every beat held
+M5   An access issued at the edge at which the ports     Medium    Interface section 7 names the edge: an access       ``fabric test=cfg_reset_held``
+     close (a response taken there, or data taken                  issued while the slave's open signal is high acts,
+     there after its address) had no stated outcome                one not issued by then never acts
+M6   CTRL loads where its response rises, which could    Medium    A write is issued only while open is high, so its   ``fabric test=cfg_reset_held`` (held
+     be read against "acts" for a write whose response             response rises at the edge at which it acts and     CTRL write)
+     the close suppresses                                          is dropped later
+M7   The specification said 8 cfg cycles close the cfg   Low       It says 10, which still covers every open           ``fabric test=resets`` at the minimum
+     domain for 11 cfg cycles. With the first edge in              handshake                                           length
+     the aperture it is 10
+M8   The slave's valids dropped at a cfg reset break     Low       Interface section 7 states the exception, and that  None (a rule for the master)
+     the rule that a valid holds until it is taken                 the master, reset with ``cfg_rst_n``, must not
+                                                                   wait for them
+===  ==================================================  ========  ==================================================  =========================================
+

@@ -128,9 +128,9 @@ transfer, so two line requests of one slice are at least two cycles apart.
 4.1 Engine ports
 ----------------
 
-A lookup transfers on ``eng_req_valid`` and ``eng_req_ready``. ``eng_req_ready``
-is registered, so an engine can see it a cycle late, and the two-entry skid
-buffer takes the lookup that follows. A result is one cycle of
+A lookup transfers only where ``eng_req_valid`` and ``eng_req_ready`` are
+both high. ``eng_req_ready`` is registered, and the skid buffer's second
+entry takes a lookup that comes while the first waits. A result is one cycle of
 ``eng_rsp_valid`` with its tag and word. It has no ready, so the engine must
 take it. Each port holds 8 credits after reset. The fabric sends a result only
 with a credit and spends it, and the engine returns one with each cycle of
@@ -148,8 +148,9 @@ A line request transfers on ``cop_req_valid`` and ``cop_req_ready``. The
 coprocessor returns the four beats of the line on the port that took the
 request, each with its id and beat index, in any order and possibly
 interleaved with beats of other lines. Each beat is sent exactly once. The
-same line can be outstanding under two ids at once (an ARRIVING entry and a
-newer PENDING entry of the same line), and the coprocessor must serve both.
+same line can be outstanding under several ids at once (every ARRIVING
+entry of the line and at most one PENDING entry in each slice), and the
+coprocessor must serve each of them.
 An id is not reused by the fabric until all four of its beats have been
 taken. ``cop_rsp_ready`` is registered. A port presents one request per
 cycle while ``cop_req_ready`` is high.
@@ -172,7 +173,8 @@ The master must hold its clock as stated in section 6.
 -------
 
 The registers are 32 bits wide at byte addresses, and the two low address
-bits are ignored. The map is the same in every revision of the fabric, and
+bits are ignored. Bits outside a register's fields read 0, and writes to
+them are ignored. The map is the same in every revision of the fabric, and
 only the ID value differs. It is listed in the table below.
 
 ========================  ===========  =======  ======  ============  ==========================================
@@ -224,7 +226,8 @@ wrap at 2^32.
 ===  ===========  =========================================
 k    Counter      Counts
 ===  ===========  =========================================
-0    lookups      Lookups compared
+0    lookups      Lookups compared, each once, when it hits or
+                  allocates
 1    merges       Lookups that hit a PENDING entry
 2    misses       Lookups that allocated an entry
 3    fill beats   Beats accepted
@@ -232,9 +235,15 @@ k    Counter      Counts
 5    stale beats  Beats dropped
 ===  ===========  =========================================
 
+An event in the cycle in which a clear acts is counted after it, so the
+counter reads 1 and the STATUS bit stays set.
+
 A disabled slice (``slice_enable`` bit low) grants no new lookup. Lookups
 already granted, entries and results go on, and the engine port keeps its
-skid buffer.
+skid buffer. CTRL loads at the cfg_clk edge at which its write's
+``axi_bvalid`` rises, and each slice registers it at the next core edge, so
+a write governs every grant from the first edge at which its response can
+be taken.
 
 6. Chip-level requirements
 ==========================
@@ -289,7 +298,15 @@ beat crosses a core reset.
 
 A cfg reset alone returns CTRL and the slave to their defaults while traffic
 goes on. A transaction that the slave had taken is dropped without a
-response (section 6).
+response (section 6). A write or read issued while the slave's open
+signal is high, up to the edge at which it falls (one cycle before the
+ports close, Holme-LCF specification section 6.1), acts, and its response
+is dropped. One not issued by then, held behind a waiting response or with
+only its address or its data taken, never acts, even where its address or
+data is taken at the edge at which the ports close. A valid that the slave
+drops in this way is never taken. This is an exception to section 1, and
+the master, which is reset with ``cfg_rst_n`` (section 6), must not wait
+for it.
 
 8. Requests that meet
 =====================
@@ -306,7 +323,10 @@ Lookup compared in the cycle its entry's   The lookup joins the entry (still PEN
 first beat is accepted                     and is served from its beats
 Lookup of a line whose entry is ARRIVING   A new entry is allocated and the line is requested again
                                            under a new id
-Append and lane read on one waiter SRAM    The append wins. The lane reads one cycle later
+Append and lane read on one waiter SRAM    The append wins. The lane reads in the first cycle
+                                           without an append, so a port granted in consecutive
+                                           cycles holds its own lane back until its grants stop,
+                                           at most until its node pool is used up
 Append to a list a lane would detach in    The append wins and the pick waits a cycle. The new node
 the same cycle                             is in the list the lane detaches
 Lookups while no entry is free             A lookup is granted only into an empty lookup register,
@@ -317,8 +337,12 @@ Two misses of one slice in a row           The second line request follows one i
                                            ``miss_valid`` after the first transfer
 Empty node pool on a port                  The port is not granted while all its free nodes are
                                            reserved. Other ports go on
-Zero credits on a port                     That lane stops before reading its next node. The other
-                                           lanes and the front go on
+Zero credits on a port                     That lane stops, holding at most one waiter that it has
+                                           read. The other lanes and the front go on. The port is
+                                           granted only while it would keep at most 35 of the 36
+                                           entries without a further credit (specification section
+                                           2.2), so the other ports always find an entry. Two or
+                                           more ports without credit can keep every entry
 Two lanes reading one (slot, beat)         One read serves both
 Two lanes reading different slots of one   One per cycle, order free
 bank pair
@@ -336,8 +360,10 @@ Beats out of order, interleaved with       Accepted in any order. Each waiter is
 other lines                                beat is in
 AXI write and read of one register in one  The read returns the value before the write
 cycle
-AXI access to a core-domain register       Reads return 0 and writes are ignored. Each response is
-during a core reset                        the one that section 5.2 gives for its address
+AXI access to a core-domain register       From the edge at which the core logic clears, 5 core
+during a core reset                        cycles after the pin falls, until the slices' ports open,
+                                           reads return 0 and writes are ignored. Each response is
+                                           the one that section 5.2 gives for its address
 Core reset with engines holding unread     The engines drop them (engine interface reset rule,
 results                                    section 7). The fabric restarts with 8 credits per port
 =========================================  ==========================================================

@@ -141,15 +141,19 @@ specification:
 
 * A lane reads a node only when it holds a credit for it. Reading first and
   waiting for the credit afterwards would hold a read result in the lane.
+  The RTL differs here. Its lane detaches its next list and reads the head
+  node without a credit, returns the node to the pool and holds the waiter
+  on the macro's output until a credit comes, so a port can hold one waiter
+  more than its 64 nodes. The models do not cover that held read.
 * An append to a list wins over a lane detaching that list in the same cycle,
   and the pick waits a cycle. The detach would otherwise clear the head that
   the append has just written.
 * While no entry is free the next-free register reloads every cycle, not only
   when a miss uses it, or the slice would never leave the no-free-entry
   state.
-* A line can be outstanding at the coprocessor under two ids (an ARRIVING
-  entry and a newer PENDING one), so the coprocessor must not match requests
-  by line.
+* A line can be outstanding at the coprocessor under several ids at once
+  (every ARRIVING entry of the line and at most one PENDING entry in each
+  slice), so the coprocessor must not match requests by line.
 * The core reset also resets the engines' lookup interfaces.
 
 5. Results

@@ -111,6 +111,38 @@ Any other beat is dropped and counted as stale. An ARRIVING entry with all
 four beats becomes FREE once all its lists are empty, no lane holds work of
 it and no append of it is in flight.
 
+An engine may keep its credits for as long as it likes (interface, section
+4.1), and its waiters then keep their entries. The arbiter bounds what one
+port can keep in this way with two counts, taken each cycle from the state
+of that cycle:
+
+* the entries that hold a waiter of the port (in a list, in its lane or in
+  an append in flight), and one more while a lookup of the port is in the
+  lookup register
+* the port's waiters beyond its credits: every waiter counts until its
+  result is sent (the port's nodes that are taken or reserved, not counting
+  a node in the cycle that it returns to the pool, and the one that its
+  lane holds), less the credits that its lane holds
+
+A port that returns no further credit keeps at most the smaller of the two.
+The arbiter grants a port only while the smaller count is at most
+ENTRIES - 3 (33). The flag is registered, so the grant of its cycle and of
+the next are counted ahead, and a port without credit keeps at most
+ENTRIES - 1 (35) entries. The other ports therefore always find an entry,
+and their lookups are granted, allocated, requested and answered while that
+engine keeps its credits. A lookup that waits for the bound waits for
+results of its own port, and the latency budgets of section 2.5 do not
+cover it.
+
+The bound covers one port without credit. Two or more such ports can still
+keep every entry between them. The fabric testbench's run
+``fabric test=shared_stale`` fills each slice's table with lines that all
+four ports wait on, with every beat held, and requires a line request for
+each of the 36 entries. Each port then waits in all 36 entries, 28 waiters
+beyond its credits, and two ports without credit can keep every entry from
+that state, so no bound under which that run passes covers two ports. The
+bound changed no figure of either testbench (run 070).
+
 2.3 Waiter lists
 ----------------
 
@@ -136,8 +168,10 @@ The arbiter reserves a node of the port when it grants a lookup and skips a
 port whose free nodes are all reserved, so every append finds a free node.
 The node is taken from the pool at the append and returned when a lane has
 read it. An append and a lane read of the same SRAM in one cycle conflict.
-The append wins and the lane reads one cycle later, so the ingress never
-stalls on the SRAM.
+The append wins and the lane reads in the first cycle without an append, so
+the ingress never stalls on the SRAM. A port granted in consecutive cycles
+holds its own lane back until its grants stop, at most until its node pool
+is used up.
 
 2.4 Distributor
 ---------------
@@ -149,9 +183,10 @@ buffer, detaches the whole list in one cycle and loads the beat into its
 sends one result per node while it holds a credit. The result is the beat
 register half ``word[0]`` with the node's tag. A lane never waits for another
 lane or another entry. An append to a list in the cycle a lane would detach
-it wins, and the pick waits a cycle. A lane reads a node only when it holds a
-credit for it, so a node is never read twice and no read result waits in the
-lane.
+it wins, and the pick waits a cycle. A lane detaches its next list and reads
+the head node even without a credit, and holds it on the macro's output
+until a credit comes, so a port can hold one waiter more than its 64 nodes.
+No node is read twice.
 
 Each lane has 8 credits after reset. A result costs one, and every cycle with
 ``eng_rsp_credit`` high returns one, counted from the registered input. The
@@ -204,11 +239,16 @@ Cycle  Work                                Register loaded
 The slice's part, from ``fill_valid`` at its input to ``eng_rsp_valid``, is
 6 cycles without contention. ``slice test=latency`` measures 7 cycles at
 worst, in a case where a fill write takes the lane's bank pair in cycle 5
-and the read follows a cycle later. The fabric's worst result latency is 8
-cycles against the limit of 9 (``fabric test=latency``). The figure holds
-for every waiter of that beat that is first in its lane, however the beats
-of its line and of other lines are ordered and interleaved. A waiter behind
-others in its lane follows at one per cycle while credits last.
+and the read follows a cycle later. The fabric's result latency is 8 cycles
+where no fill write meets the lane's read (``fabric test=latency``), for
+every waiter of that beat that is first in its lane, however the beats of
+its line and of other lines are ordered and interleaved. Where another beat
+of the slice for the same bank pair arrives two cycles later, its fill write
+takes the lane's bank pair in the read cycle, as in the slice's 7-cycle
+case, and the result comes 9 cycles after its beat, the limit, which is the
+fabric's worst. A waiter behind others in its list follows at one per cycle
+while credits last, and a lane's first result of another list comes 3
+cycles after its last result of the one before, at the earliest.
 
 2.6 Throughput
 --------------
@@ -220,9 +260,13 @@ measured values are those of ``slice test=workload``.
 =============================  ===========  ========  ========================
 Figure                         Goal         Measured  Condition
 =============================  ===========  ========  ========================
-``FIGURE lookup_rate``         1.0          1.000     Two or more ports offer
-                                                      lookups, no entry or
-                                                      node pool is exhausted
+``FIGURE lookup_rate``         1.0          1.000     Four ports offer
+                                                      lookups on shared
+                                                      lines, no entry or
+                                                      node pool is
+                                                      exhausted, no port is
+                                                      held by the entry
+                                                      bound (section 2.2)
 ``FIGURE lone_lookup_rate``    at most 0.5  0.436     One engine port alone
 ``FIGURE beat_rate``           0.5          0.500     Beats offered to one
                                                       slice every cycle
@@ -231,9 +275,19 @@ Figure                         Goal         Measured  Condition
                                                       least two waiters
 =============================  ===========  ========  ========================
 
-A lone engine port is held to one lookup every other cycle at most, because
-each waiter costs one write and one read of its port's single-port SRAM. The
-slice rate of one per cycle holds when two or more ports offer lookups.
+A lone engine port averages at most one lookup every other cycle, because
+each waiter costs one write and one read of its port's single-port SRAM.
+This is a bound on the average, set by the SRAM, and not a limit on grants
+(section 2.3). Two ports offering at once reach less than one per cycle,
+0.90 to 0.92 for every pair of ports in the probe of run 070 (two lines,
+coprocessors answering after 30 to 40 cycles, every result consumed at
+once), where three and four ports took 1.000. At 0.5 each, both SRAMs are
+busy in every cycle, so every cycle that a lane loses between lists
+(section 2.5) lowers the rate, and both node pools fill while the lines are
+outstanding. Fewer lines and shorter coprocessor
+latencies lower it further, because each new list costs its lane a turn.
+One lookup per cycle is the figure of the workload in the table, in which
+four ports offer lookups.
 
 3. Top
 ======
@@ -359,7 +413,8 @@ Slices' ports close or open      3          6
 The top's ports close one cycle before the logic reset reaches them. The
 slices' ports close in the first cycle of reset, one cycle before the first
 edge at which a slice clears. Every port opens after the logic behind it has
-left reset, the slices' ports two cycles after ``ctl_open`` rises.
+left reset, the slices' ports two cycles after ``ctl_open`` rises. An idle
+port's ready is high from the cycle it opens.
 
 6.2 What each reset does
 ------------------------
@@ -390,7 +445,7 @@ sequencer (3 cycles) deliver 5 cycles after the pin falls. The rest of the
 minimum is set by the logic that must clear on the same pin: the engines'
 lookup interfaces and the coprocessors synchronize ``core_rst_n`` themselves
 and must complete their own reset inside 8 core cycles, and with 8 cfg cycles
-the cfg domain is closed for at least 11 cfg cycles, which covers every
+the cfg domain is closed for at least 10 cfg cycles, which covers every
 AXI4-Lite handshake the slave had open. The benches apply each reset at
 exactly this length.
 
@@ -593,12 +648,15 @@ limits of section 2.5.
 The protocol rules of the slice are checked with two Murphi models
 (``make model``). The decisions they needed are part of this specification:
 
-* A lane reads a node only when it holds a credit for it.
+* A lane reads a node without a credit only as the head of a list that it
+  has just detached, and holds it until a credit comes (section 2.4). The
+  models read a node only with a credit.
 * An append to a list wins over a lane detaching the same list in that cycle.
 * Lanes that want different slots of one bank pair are served one per cycle.
 * While no entry is free the next-free register reloads every cycle.
-* The same line may be outstanding at the coprocessor under two ids, one for
-  an ARRIVING entry and one for a PENDING entry.
+* A line may be outstanding at the coprocessor under several ids at once:
+  every ARRIVING entry of the line and at most one PENDING entry in each
+  slice.
 * A core reset resets the engines' lookup interfaces with the fabric.
 
 What the models cover is described in the Holme-LCF protocol models document.
@@ -984,7 +1042,9 @@ limits of section 14.1.
 =======================  ==============  =======================================
 Figure                   Goal            Reason
 =======================  ==============  =======================================
-Slice cell area          5,172 um2       the released slice's 5,171.8 um2
+Slice cell area          5,238 um2       the released slice's 5,171.8 um2,
+                                         and 66 um2 for the entry bound at
+                                         synthesis (release 1.5)
 Top cell area            4,873 um2       5% above the compact top, at most
 Power (TT, workload)     345 mW          332 mW expected, at most
 Die area                 143,500 um2     the compact outline, a limit
@@ -1133,7 +1193,7 @@ limits.
 ============================  ==================  =============================================
 Figure                        Goal                Reason
 ============================  ==================  =============================================
-Base slice cell area          5,172 um2           the grade's slice goal
+Base slice cell area          5,238 um2           the grade's slice goal
 Base top cell area            4,873 um2           the grade's top goal
 Base top power (TT)           345 mW              the grade's bound
 Base top hold slack           at least 6 ps       room for the metal-only change

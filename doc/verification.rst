@@ -12,14 +12,20 @@ thread's line and word and the data the coprocessor model returned. A run
 passes when its last line is ``BENCH PASS``. Each bench has a watchdog, uses
 no DPI, writes no file and overrides no parameter. The runs are listed in
 ``designs/lcf_slice.json`` and ``designs/lcf_fabric.json``, and the sign-off
-command runs them with ``+period_ns=1.111``. The design is built with
+command runs them with ``+period_ns=1.111``. The testbench files are locked.
+The runs ``credit_hold`` and ``cfg_reset_held`` are added by the patch
+``eco/05_bench_mends.patch``, which the build applies to a copy of the
+testbench for both levels (``build/bench_src``, ``make bench-sources``) and
+to revisions 2's and 3's sources after their own bench patches. The design is built with
 ``ENTRIES`` at 36, 64 nodes per port and 8 credits per lane.
 
 1.1 Slice runs
 --------------
 
 The slice testbench is ``tb/lcf_slice_tb.sv`` with its test sequences in
-``tb/slice/lcf_slice_runs.svh``. Its ten runs are listed in the table below.
+``tb/slice/lcf_slice_runs.svh``, and the patch adds
+``tb/slice/lcf_slice_mend_runs.svh``. Its eleven runs are listed in the
+table below.
 
 ==================  ==========================================================
 Run                 Covers
@@ -39,6 +45,10 @@ pool, seed 1        A lone port until its node pool is empty, other ports
 random, seeds 1-3   ``ctl_enable`` low, random traffic with stops on every
                     side, stale beats, table and pools filled
 reset, seeds 1-2    Resets in mid-traffic and at each cycle around a handshake
+credit_hold,        Port 1 returns no credit and presents 44 lookups of
+seed 1              distinct lines. It must have exactly its 8 results after
+                    600 cycles, and ports 0, 2 and 3 then get all 18 results
+                    of 6 new lookups each within 1,500 cycles
 ==================  ==========================================================
 
 1.2 Fabric runs
@@ -48,8 +58,9 @@ The fabric testbench is ``tb/lcf_fabric_tb.sv`` with its register map in
 ``tb/fabric/fabric_tb_pkg.sv``. It keeps one slice model per slice, and its
 AXI4-Lite master runs on a clock derived from ``cfg_phase`` as the interface
 specification requires: a register on ``core_clk`` samples ``cfg_phase``
-and a flop loads the register's inverse. Its nine runs are listed in the
-table below.
+and a flop loads the register's inverse. The patch adds
+``tb/fabric/fabric_mend_runs.svh``. Its eleven runs are listed in the table
+below.
 
 ==================  ==========================================================
 Run                 Covers
@@ -73,6 +84,17 @@ random, seeds 1-2   Random traffic, backpressure, credit starvation, slice
                     enable changes
 cfg_phase_hold      ``cfg_phase`` held at 0 and at 1 for 2 to 7 core cycles
                     during register and engine traffic
+credit_hold         The slice run's case on engines 4 to 7: engine 5 without
+                    credit, 44 lines, then 18 results for engines 4, 6 and 7
+                    within 1,500 cycles, and slice 1's counters after the
+                    drain
+cfg_reset_held      A cfg reset with writes held behind an unanswered
+                    response: COUNT_CLEAR (the lookups counter must still
+                    read 4), STATUS write one to clear (the bit must stay
+                    set), CTRL (0x00 held behind 0x7F, with lone lookups on
+                    slices 0 to 6 at exactly 6 cycles across the reset and
+                    CTRL 0xFF after it), and a read held behind an unanswered
+                    read. No response may follow the reset
 ==================  ==========================================================
 
 1.3 Exact latency
