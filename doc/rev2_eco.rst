@@ -128,13 +128,19 @@ grown by 10 um, is made a special net while the router runs, with its
 shapes copied as special wires, so the router treats it as fixed metal. A
 net with a shape on M1 to M3 over a new cell is left free, because fixed
 metal there shuts in the new cell's pins. The router then routes the touched
-nets. A held net that a violation names would be freed for a further round,
-up to four. Afterwards every held net gets its own wire back, and the stage
-fails on any violation left in the router's check.
+nets. After each round, a held net that a violation names is freed for the
+next round, and so is a held net whose wire crosses a violation between
+free nets, since the router cannot move held metal. A violation that stays
+from the round before also frees the held nets within 0.5 um of it. There
+are up to eight rounds. Afterwards every held net gets its own wire back,
+and the stage fails on any violation left in the router's check.
 
 In run 058, 15,000 released nets were held and 92 left free over the new
 cells, and the first round ended with no violation. The router rerouted the
-51 nets with changed pins and 57 of the free ones.
+51 nets with changed pins and 57 of the free ones. On the fabric of release
+1.5 (run 070) the first round left 37 violations, shorts between free nets
+in the west block, and the fourth none, with 246 held nets freed and 360
+nets rerouted in all.
 
 3.3 Timing ECO, fill and GDS
 ----------------------------

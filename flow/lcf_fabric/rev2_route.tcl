@@ -132,14 +132,17 @@ proc release_held {names} {
 # ----------------------------------------------------------------------------
 # A held net that a violation names is given back to the router for the
 # next round.
-set max_rounds [expr {[info exists ::env(REV2_ROUTE_ROUNDS)] ? $::env(REV2_ROUTE_ROUNDS) : 4}]
+set max_rounds [expr {[info exists ::env(REV2_ROUTE_ROUNDS)] ? $::env(REV2_ROUTE_ROUNDS) : 8}]
+set last_spots {}
 for {set round 1} {$round <= $max_rounds} {incr round} {
   detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
     -output_drc $reports/rev2_route_drc_$round.rpt -verbose 1
   set named {}
+  set round_spots {}
   set violations 0
   set report [open $reports/rev2_route_drc_$round.rpt]
-  foreach line [split [read $report] \n] {
+  set text [read $report]
+  foreach line [split $text \n] {
     incr violations [regexp {^violation type} $line]
     foreach word [regexp -all -inline {net:\S+} $line] {
       lappend named [string range $word 4 end]
@@ -147,8 +150,39 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   close $report
   set named [lsort -unique $named]
+
+  # A violation between free nets frees the held nets whose wires cross it
+  # too, since the router cannot move a held wire. One that stays from the
+  # round before frees those within 0.5 um of it as well.
+  set spots {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set box [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+    set reach 0
+    foreach last $last_spots {
+      lassign $last lx0 ly0 lx1 ly1
+      if {[lindex $box 0] <= $lx1 && [lindex $box 2] >= $lx0 && [lindex $box 1] <= $ly1 && [lindex $box 3] >= $ly0} {
+        set reach [ord::microns_to_dbu 0.5]
+      }
+    }
+    lassign $box bx0 by0 bx1 by1
+    lappend spots [list [expr {$bx0 - $reach}] [expr {$by0 - $reach}] [expr {$bx1 + $reach}] [expr {$by1 + $reach}]]
+    lappend round_spots $box
+  }
+  dict for {name pair} $held {
+    foreach sbox [[lindex $pair 1] getWires] {
+      foreach spot $spots {
+        lassign $spot x0 y0 x1 y1
+        if {[$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} {
+          lappend named $name
+          break
+        }
+      }
+    }
+  }
+
   set before [dict size $held]
-  release_held $named
+  release_held [lsort -unique $named]
+  set last_spots $round_spots
   puts "rev2: routing round $round, $violations violations, [expr {$before - [dict size $held]}] held nets freed"
   if {$violations == 0} {
     break
