@@ -117,9 +117,12 @@ name  = "result_extra_register"
 patch = "tests/cases/faults/result_extra_register.patch"
 fails = "bench:run/test=latency"
 
+# The bench runs from its patched copy, so the copy is made again from the
+# broken file.
 [[fault]]
 name  = "axi_master_one_flop"
 patch = "tests/cases/faults/axi_master_one_flop.patch"
+build = "make bench-sources"
 fails = "bench:run/test=cfg_phase_hold"
 
 [[fault]]
