@@ -348,19 +348,18 @@ so chip integration can place it without its GDS.
 ----------
 
 The trunk and H-tree are 33 um shorter than the fabric's, so the derivative
-clocks its registers earlier. Its registers of both levels arrive 442.2 to
-490.3 ps after the ``core_clk`` pin at SS, with 48.1 ps of skew at SS and
-64.3 ps at FF (``make own-checks-compact``). The mean latencies that its
-port budgets count from are listed in the table below (ps). They replace
-those of section 2 for the derivative: a chip that clocked the port
-registers at the fabric's latencies would spend up to 21 ps of its 50 ps.
+clocks its registers earlier. In release 1.5 its registers of both levels
+arrive 457.0 to 499.1 ps after the ``core_clk`` pin at SS, with 42.0 ps of
+skew at SS and 63.4 ps at FF (``make own-checks-compact``, run 070). The
+mean latencies that its port budgets count from are listed in the table
+below (ps, run 070). They replace those of section 2 for the derivative.
 
 ==============  =====  ======  ======  ======  ==========
 Clock           Mode   SS      TT      FF      Tolerance
 ==============  =====  ======  ======  ======  ==========
-``core_clk``    func   432.1   340.3   289.7   +/- 50
-``cfg_clk``     func   442.2   330.5   267.9   +/- 50
-``core_clk``    shift  432.6   340.4   289.6   +/- 50
+``core_clk``    func   441.0   347.4   295.9   +/- 50
+``cfg_clk``     func   451.4   337.7   274.0   +/- 50
+``core_clk``    shift  441.2   347.3   295.6   +/- 50
 ==============  =====  ======  ======  ======  ==========
 
 10.3 Power
@@ -480,9 +479,11 @@ chip takes one grade at a time.
 Release 1.4 adds the 1 GHz grade's base with spare cells and its revision 3.
 Both keep the grade's module, clock, mode and port names, outlines, pins and
 constraints, so a chip takes the base or revision 3 in place of the grade
-without touching its floorplan or its SDC. A chip built on the base can
-take revision 3 with eight new masks, M2 to M5 and V1 to V4 (Holme-LCF
-revision 3 metal-only ECO, section 4).
+without touching its floorplan or its SDC. On release 1.4's base, revision
+3 needed eight new masks, M2 to M5 and V1 to V4 (Holme-LCF revision 3
+metal-only ECO, section 4). On release 1.5's base its route also takes one
+rewired net off an M6 and M7 via stack, so revision 3 of release 1.5 is
+not signed off (run 070).
 
 12.1 Spare cells
 ----------------
@@ -494,7 +495,7 @@ and tie-low, with every input on the group's tie-low net and every output
 open. The slice holds 29 groups and the top 56. A chip ECO takes a spare
 by freeing its inputs from the tie net; the spare flop's clock must then
 join a clock net, which changes the clock tree, so a metal-only change
-should keep to the gates. Revision 3 uses 12 of the top's spares.
+should keep to the gates. Revision 3 uses 11 of the top's spares in release 1.5.
 
 ``make handoff`` writes one spare list for each level, with every spare's
 instance, kind, master, centre and orientation and whether revision 3 uses
@@ -514,6 +515,6 @@ slice. Both tops get an abstract LEF.
 -----------------
 
 The base's top keeps at least +6 ps of hold at sign-off in both modes at SS
-and FF (+10.9 ps at FF in run 069), so that a small
+and FF (+11.7 ps at FF in run 070), so that a small
 edit in the west block needs no repair. The reserve is spent by the
 change: revision 3's own timing report reads the constraints as they stand.

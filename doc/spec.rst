@@ -865,7 +865,9 @@ Figure                   Goal            Reason
 =======================  ==============  =======================================
 Die area                 143,500 um2     the 6.0 um outline of section 13.1
 Top cell area            4,891 um2       release 1.1's top, at most
-Power (TT, workload)     308.7 mW        release 1.1, at most
+Power (TT, workload)     321.7 mW        release 1.1, at most, with the
+                                         slices of release 1.5 (8 x 1.62 mW
+                                         more)
 Setup and hold margins   as the fabric   the fabric's limits, unchanged
 =======================  ==============  =======================================
 

@@ -66,19 +66,19 @@ lcf_fabric_1ghz_spare,bench_lone_lookup_rate,0.437
 lcf_fabric_1ghz_spare,bench_lookup_rate,1
 lcf_fabric_1ghz_spare,bench_request_latency,6
 lcf_fabric_1ghz_spare,bench_result_latency,8
-lcf_fabric_1ghz_spare,cell_area_um2,4772.59
+lcf_fabric_1ghz_spare,cell_area_um2,4839.09
 lcf_fabric_1ghz_spare,core_area_um2,141746
 lcf_fabric_1ghz_spare,die_area_um2,143477
 lcf_fabric_1ghz_spare,excepted_endpoints,8
 lcf_fabric_1ghz_spare,exceptions,8
-lcf_fabric_1ghz_spare,hold_slack_ns,0.010929
+lcf_fabric_1ghz_spare,hold_slack_ns,0.011735
 lcf_fabric_1ghz_spare,max_delays_ns,11
 lcf_fabric_1ghz_spare,period_ns,1
-lcf_fabric_1ghz_spare,power_mw,330.036
-lcf_fabric_1ghz_spare,setup_slack_ns,0.047584
-lcf_fabric_1ghz_spare,synth_cells,18446
+lcf_fabric_1ghz_spare,power_mw,330.659
+lcf_fabric_1ghz_spare,setup_slack_ns,0.00584
+lcf_fabric_1ghz_spare,synth_cells,18508
 lcf_fabric_1ghz_spare,timed_endpoints,31238
-lcf_fabric_1ghz_spare,wire_length_um,688145
+lcf_fabric_1ghz_spare,wire_length_um,689698
 lcf_fabric_compact,bench_beat_rate,0.453
 lcf_fabric_compact,bench_burst_result_rate,4
 lcf_fabric_compact,bench_cycles,3018
@@ -86,19 +86,19 @@ lcf_fabric_compact,bench_lone_lookup_rate,0.437
 lcf_fabric_compact,bench_lookup_rate,1
 lcf_fabric_compact,bench_request_latency,6
 lcf_fabric_compact,bench_result_latency,8
-lcf_fabric_compact,cell_area_um2,4640.97
+lcf_fabric_compact,cell_area_um2,4468.17
 lcf_fabric_compact,core_area_um2,141746
 lcf_fabric_compact,die_area_um2,143477
 lcf_fabric_compact,excepted_endpoints,8
 lcf_fabric_compact,exceptions,8
-lcf_fabric_compact,hold_slack_ns,0.005483
+lcf_fabric_compact,hold_slack_ns,0.009523
 lcf_fabric_compact,max_delays_ns,11.111
 lcf_fabric_compact,period_ns,1.111
-lcf_fabric_compact,power_mw,308.51
-lcf_fabric_compact,setup_slack_ns,0.014152
-lcf_fabric_compact,synth_cells,18518
+lcf_fabric_compact,power_mw,321.291
+lcf_fabric_compact,setup_slack_ns,0.023105
+lcf_fabric_compact,synth_cells,18666
 lcf_fabric_compact,timed_endpoints,31238
-lcf_fabric_compact,wire_length_um,700883
+lcf_fabric_compact,wire_length_um,689241
 lcf_fabric_rev2,bench_beat_rate,0.453
 lcf_fabric_rev2,bench_burst_result_rate,4
 lcf_fabric_rev2,bench_cycles,3018
@@ -124,49 +124,49 @@ lcf_slice,bench_burst_result_rate,4
 lcf_slice,bench_lone_lookup_rate,0.436
 lcf_slice,bench_lookup_rate,1
 lcf_slice,bench_own_line_lookup_rate,1
-lcf_slice,cell_area_um2,5171.79
+lcf_slice,cell_area_um2,5511.12
 lcf_slice,core_area_um2,12282.2
 lcf_slice,die_area_um2,12282.2
 lcf_slice,excepted_endpoints,0
 lcf_slice,exceptions,2
-lcf_slice,hold_slack_ns,0.007231
+lcf_slice,hold_slack_ns,0.007933
 lcf_slice,period_ns,1.111
-lcf_slice,power_mw,37.9973
-lcf_slice,setup_slack_ns,0.041454
-lcf_slice,synth_cells,24487
-lcf_slice,timed_endpoints,34136
-lcf_slice,wire_length_um,208281
+lcf_slice,power_mw,39.6233
+lcf_slice,setup_slack_ns,0.042245
+lcf_slice,synth_cells,25065
+lcf_slice,timed_endpoints,34152
+lcf_slice,wire_length_um,213242
 lcf_slice_1ghz,bench_beat_rate,0.5
 lcf_slice_1ghz,bench_burst_result_rate,4
 lcf_slice_1ghz,bench_lone_lookup_rate,0.436
 lcf_slice_1ghz,bench_lookup_rate,1
 lcf_slice_1ghz,bench_own_line_lookup_rate,1
-lcf_slice_1ghz,cell_area_um2,5114.81
+lcf_slice_1ghz,cell_area_um2,5148.56
 lcf_slice_1ghz,core_area_um2,12282.2
 lcf_slice_1ghz,die_area_um2,12282.2
 lcf_slice_1ghz,excepted_endpoints,0
 lcf_slice_1ghz,exceptions,2
-lcf_slice_1ghz,hold_slack_ns,0.008224
+lcf_slice_1ghz,hold_slack_ns,0.00536
 lcf_slice_1ghz,period_ns,1
-lcf_slice_1ghz,power_mw,40.6128
-lcf_slice_1ghz,setup_slack_ns,0.129781
-lcf_slice_1ghz,synth_cells,24402
-lcf_slice_1ghz,timed_endpoints,34136
-lcf_slice_1ghz,wire_length_um,206631
+lcf_slice_1ghz,power_mw,40.9326
+lcf_slice_1ghz,setup_slack_ns,0.112909
+lcf_slice_1ghz,synth_cells,25097
+lcf_slice_1ghz,timed_endpoints,34152
+lcf_slice_1ghz,wire_length_um,209913
 lcf_slice_1ghz_spare,bench_beat_rate,0.5
 lcf_slice_1ghz_spare,bench_burst_result_rate,4
 lcf_slice_1ghz_spare,bench_lone_lookup_rate,0.436
 lcf_slice_1ghz_spare,bench_lookup_rate,1
 lcf_slice_1ghz_spare,bench_own_line_lookup_rate,1
-lcf_slice_1ghz_spare,cell_area_um2,5159.66
+lcf_slice_1ghz_spare,cell_area_um2,5191.21
 lcf_slice_1ghz_spare,core_area_um2,12282.2
 lcf_slice_1ghz_spare,die_area_um2,12282.2
 lcf_slice_1ghz_spare,excepted_endpoints,0
 lcf_slice_1ghz_spare,exceptions,2
-lcf_slice_1ghz_spare,hold_slack_ns,0.009238
+lcf_slice_1ghz_spare,hold_slack_ns,0.007429
 lcf_slice_1ghz_spare,period_ns,1
-lcf_slice_1ghz_spare,power_mw,40.6217
-lcf_slice_1ghz_spare,setup_slack_ns,0.134247
-lcf_slice_1ghz_spare,synth_cells,24402
-lcf_slice_1ghz_spare,timed_endpoints,34136
-lcf_slice_1ghz_spare,wire_length_um,205896
+lcf_slice_1ghz_spare,power_mw,40.7058
+lcf_slice_1ghz_spare,setup_slack_ns,0.101223
+lcf_slice_1ghz_spare,synth_cells,25097
+lcf_slice_1ghz_spare,timed_endpoints,34152
+lcf_slice_1ghz_spare,wire_length_um,210966
