@@ -415,7 +415,7 @@ slice's outline, pins, macro places and grid, and the top keeps the
 derivative's outline, pins, bumps and band, so a chip swaps the grade's
 views in without a change to its floorplan. Everything in section 10 holds
 for the grade except what this section gives. Its figures are those of run
-064.
+070 (release 1.5).
 
 11.1 Clocks
 -----------
@@ -423,24 +423,24 @@ for the grade except what this section gives. Its figures are those of run
 ``core_clk`` runs at 1000 ps and ``cfg_clk``, divided by two at the root, at
 2000 ps. Scan shift stays at 10 ns. The port budgets of section 5 are
 unchanged in ps, so each port leaves 111 ps less inside the fabric. The
-registers of both levels arrive 449.6 to 489.7 ps after the ``core_clk``
-pin at SS, with 40.1 ps of skew at SS and 56.7 ps at FF. The mean
+registers of both levels arrive 439.3 to 483.4 ps after the ``core_clk``
+pin at SS, with 44.1 ps of skew at SS and 56.5 ps at FF. The mean
 latencies that the grade's port budgets count from are listed in the table
-below (ps, from the grade's hand-off SDC). They lie 2 to 3 ps later than the
-derivative's.
+below (ps, sign-off's figures of run 070).
 
 ==============  =====  ======  ======  ======  ==========
 Clock           Mode   SS      TT      FF      Tolerance
 ==============  =====  ======  ======  ======  ==========
-``core_clk``    func   435.5   343.4   292.8   +/- 50
-``cfg_clk``     func   444.8   332.8   269.9   +/- 50
-``core_clk``    shift  436.0   343.5   292.7   +/- 50
+``core_clk``    func   428.3   337.0   286.6   +/- 50
+``cfg_clk``     func   440.6   328.5   265.6   +/- 50
+``core_clk``    shift  428.7   337.1   286.4   +/- 50
 ==============  =====  ======  ======  ======  ==========
 
 Inside the grade, the top's mean register arrival stays between 30 ps ahead
 of and 10 ps behind each slice's mean at SS and FF, since the slice repairs
 the engine inputs' hold only for a 30 ps lead. Run 064 measured -11.4 to
-+1.6 ps at SS and -20.2 to -7.7 ps at FF. A chip that uses the grade's top
++1.6 ps at SS and -20.2 to -7.7 ps at FF, and run 070 -22.6 to 0.0 ps over
+both corners. A chip that uses the grade's top
 uses its slice too: the released slice holds those inputs for the release's
 100 ps window, and the grade's slice for 30 ps.
 
@@ -453,13 +453,13 @@ below (% of 0.70 V at TT).
 =====  ======  ===========  ===========  =====================
 Level  Share   VDD          VSS          Run
 =====  ======  ===========  ===========  =====================
-Slice  1.0%    0.63%        0.68%        064
-Top    2.0%    1.50%        1.41%        064
-Sum    3.0%    2.13%        2.09%        064, own checks
+Slice  1.0%    0.63%        0.68%        070
+Top    2.0%    1.51%        1.42%        070
+Sum    3.0%    2.14%        2.10%        070, own checks
 =====  ======  ===========  ===========  =====================
 
-Power on the fabric's workload at 1000 ps is 330.06 mW at TT (run 064, an
-estimate), of which the eight slices draw 324.90 mW.
+Power on the fabric's workload at 1000 ps is 332.53 mW at TT (run 070, an
+estimate).
 
 11.3 Hand-off views
 -------------------

@@ -26,19 +26,19 @@ lcf_fabric_1ghz,bench_lone_lookup_rate,0.437
 lcf_fabric_1ghz,bench_lookup_rate,1
 lcf_fabric_1ghz,bench_request_latency,6
 lcf_fabric_1ghz,bench_result_latency,8
-lcf_fabric_1ghz,cell_area_um2,4814.46
+lcf_fabric_1ghz,cell_area_um2,4725.87
 lcf_fabric_1ghz,core_area_um2,141746
 lcf_fabric_1ghz,die_area_um2,143477
 lcf_fabric_1ghz,excepted_endpoints,8
 lcf_fabric_1ghz,exceptions,8
-lcf_fabric_1ghz,hold_slack_ns,0.001635
+lcf_fabric_1ghz,hold_slack_ns,0.006801
 lcf_fabric_1ghz,max_delays_ns,11
 lcf_fabric_1ghz,period_ns,1
-lcf_fabric_1ghz,power_mw,330.057
-lcf_fabric_1ghz,setup_slack_ns,0.052988
-lcf_fabric_1ghz,synth_cells,18446
+lcf_fabric_1ghz,power_mw,332.533
+lcf_fabric_1ghz,setup_slack_ns,0.009805
+lcf_fabric_1ghz,synth_cells,18508
 lcf_fabric_1ghz,timed_endpoints,31238
-lcf_fabric_1ghz,wire_length_um,701559
+lcf_fabric_1ghz,wire_length_um,693667
 lcf_fabric_1ghz_rev3,bench_beat_rate,0.453
 lcf_fabric_1ghz_rev3,bench_burst_result_rate,4
 lcf_fabric_1ghz_rev3,bench_cycles,3018
