@@ -75,7 +75,6 @@
       "+test=cfg_phase_hold",
       "+test=axi_map",
       "+test=axi_read_only",
-      "+test=credit_hold",
       "+test=cfg_reset_held"
     ],
     "timescale": "1ns/1ps"

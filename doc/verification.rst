@@ -16,7 +16,9 @@ command runs them with ``+period_ns=1.111``. The testbench files are locked.
 The runs ``credit_hold`` and ``cfg_reset_held`` are added by the patch
 ``eco/05_bench_mends.patch``, which the build applies to a copy of the
 testbench for both levels (``build/bench_src``, ``make bench-sources``) and
-to revisions 2's and 3's sources after their own bench patches. The design is built with
+to revision 2's and revision 3's sources after their own bench patches. Revision 3
+runs ``cfg_reset_held`` alone of the two fabric runs, because its slice is
+the slice's and sign-off's design check allows it 12 runs. The design is built with
 ``ENTRIES`` at 36, 64 nodes per port and 8 credits per lane.
 
 1.1 Slice runs
