@@ -140,7 +140,7 @@ $(REV3_DIR)/5_1_edit.odb: $(REV3_STAMPS)/edit.sha
 	  $(call run_pnr,$(FABRIC_FLOW)/rev3_eco.tcl,$(REV3_LOGS)/5_rev3_edit.log)
 	@grep '^rev3:' $(REV3_LOGS)/5_rev3_edit.log | tail -3
 
-$(REV3_DIR)/rev3_touched_nets.txt $(REV3_DIR)/rev3_used_spares.txt $(REV3_DIR)/rev3_branches.txt: $(REV3_DIR)/5_1_edit.odb ;
+$(REV3_DIR)/rev3_touched_nets.txt $(REV3_DIR)/rev3_used_spares.txt $(REV3_DIR)/rev3_branches.txt $(REV3_DIR)/rev3_cut_nets.txt: $(REV3_DIR)/5_1_edit.odb ;
 
 # Detailed routing of the touched nets, every other net held
 $(REV3_DIR)/5_route.odb: $(REV3_STAMPS)/route.sha

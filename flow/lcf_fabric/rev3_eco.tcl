@@ -27,6 +27,7 @@ global_route -start_incremental
 namespace eval eco {
   variable touched {}
   variable lost {}
+  variable lost_pins [dict create]
   variable nets {}
   variable gates [dict create]
   variable pins  [dict create]
@@ -70,9 +71,11 @@ proc eco::reconnect {inst_name pin net_name} {
     error "rev3: instance $inst_name is not in the database"
   }
   variable lost
+  variable lost_pins
   set iterm [$inst findITerm $pin]
   lappend touched [[$iterm getNet] getName] $net_name
   lappend lost [[$iterm getNet] getName]
+  dict lappend lost_pins [[$iterm getNet] getName] $iterm
   $iterm disconnect
   $iterm connect [eco::net $net_name]
 }
@@ -299,6 +302,7 @@ while {[llength $waiting]} {
     if {$old ne "NULL"} {
       lappend eco::touched [$old getName]
       lappend eco::lost [$old getName]
+      dict lappend eco::lost_pins [$old getName] $iterm
       set kept [$old isDoNotTouch]
       $old setDoNotTouch 0
       $iterm disconnect
@@ -354,6 +358,7 @@ proc repeat_loads {net loads middle_x middle_y} {
   set low [$input getNet]
   lappend eco::touched [$low getName] [$repeated getName]
   lappend eco::lost [$low getName]
+  dict lappend eco::lost_pins [$low getName] $input
   set kept [$low isDoNotTouch]
   $low setDoNotTouch 0
   $input disconnect
@@ -361,6 +366,7 @@ proc repeat_loads {net loads middle_x middle_y} {
   $input connect $net
   [$best findITerm Y] connect $repeated
   foreach iterm $loads {
+    dict lappend eco::lost_pins [$net getName] $iterm
     set inst [$iterm getInst]
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
@@ -419,12 +425,50 @@ foreach net_name $eco::nets {
 # ----------------------------------------------------------------------------
 # Global routing of the touched nets
 # ----------------------------------------------------------------------------
-# A net that lost a pin has its wires destroyed, since they end on a pin of
-# another net now. A net that only gained pins keeps its wires, on M6 and M7
-# too, and the router joins the new pins to them. The touched nets get new
+# A net that lost a pin and has no wire on M6 or above has its wires
+# destroyed, since they end on a pin of another net now. A net that only
+# gained pins, or that lost pins under wires on M6 and above, keeps its
+# wires, and its new pins are joined to them by a branch (below). The touched nets get new
 # guides up to M5, below the trunk and H-tree. Detailed routing is the next
 # stage.
 set change_top_layer M5
+# ----------------------------------------------------------------------------
+# Lost pins under wires on M6 and above
+# ----------------------------------------------------------------------------
+# A net that lost a pin and has wires on M6 or above, where the trunk and
+# H-tree run, keeps those wires: its wire is cut back from the lost pins to
+# the nearest part that still joins a pin of the net or the upper wires
+# (cut_back_wire), and the net then takes its new pins by a branch, as a
+# net that only gained them. The wires left between the branch and the cut
+# end no longer lead to a pin: the router's check lists them as dead ends,
+# which the routing stage writes to a report of their own.
+set cut_nets {}
+foreach name [lsort -unique $eco::lost] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set upper 0
+  foreach path [wire_paths [$net getWire]] {
+    if {[lindex [path_shapes $path] 2]} {
+      set upper 1
+    }
+  }
+  if {!$upper} {
+    continue
+  }
+  if {![dict exists $eco::lost_pins $name]} {
+    error "rev3: net $name lost a pin that the edit did not record"
+  }
+  set removed [cut_back_wire $net [dict get $eco::lost_pins $name]]
+  set eco::lost [lsearch -all -inline -not -exact $eco::lost $name]
+  lappend cut_nets $name
+  puts "rev3: $name keeps its wires on M6 and above, $removed paths to its lost pins cut away"
+}
+set cut_file [open $::env(RESULTS)/rev3_cut_nets.txt w]
+puts $cut_file [join $cut_nets \n]
+close $cut_file
+
 # ----------------------------------------------------------------------------
 # Branches
 # ----------------------------------------------------------------------------

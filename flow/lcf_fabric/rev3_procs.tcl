@@ -36,3 +36,231 @@ proc tap_candidates {net x y} {
   }
   return [lsort -integer -index 0 [lsort -real -index 1 $found]]
 }
+
+# ----------------------------------------------------------------------------
+# Cutting back a wire
+# ----------------------------------------------------------------------------
+# A wire's paths as the decoder gives them: {layer type steps}, each step
+# {point x y}, {via object} or {rect dx0 dy0 dx1 dy1}. Any other kind of
+# step (junctions, extensions, rules) is not expected on a routed signal
+# net and stops the stage.
+proc wire_paths {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set path {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    } elseif {$op == $::odb::dbWireDecoder_PATH} {
+      if {$path ne ""} {
+        lappend paths $path
+      }
+      set path [list [$decoder getLayer] [$decoder getWireType] {}]
+    } elseif {$op == $::odb::dbWireDecoder_POINT} {
+      lset path 2 end+1 [list point {*}[$decoder getPoint]]
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      lset path 2 end+1 [list via [$decoder getTechVia]]
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      lset path 2 end+1 [list rect {*}[$decoder getRect]]
+    } else {
+      error "rev3: wire of [[$wire getNet] getName] has a step of kind $op, which the cut does not read"
+    }
+  }
+  if {$path ne ""} {
+    lappend paths $path
+  }
+  return $paths
+}
+
+# The shapes of a path: {segments contacts upper}, segments {level x0 y0
+# x1 y1}, contacts {level x y} at each point and on both sides of each via,
+# upper 1 where any part lies on M6 or above.
+proc path_shapes {path} {
+  lassign $path layer type steps
+  set level [$layer getRoutingLevel]
+  set segments {}
+  set contacts {}
+  set upper [expr {$level >= 6}]
+  set last {}
+  foreach step $steps {
+    switch -- [lindex $step 0] {
+      point {
+        lassign $step - x y
+        if {$last ne ""} {
+          lappend segments [list $level {*}$last $x $y]
+        }
+        lappend contacts [list $level $x $y]
+        set last [list $x $y]
+      }
+      via {
+        set via [lindex $step 1]
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        set top [[$via getTopLayer] getRoutingLevel]
+        lappend contacts [list $bottom {*}$last] [list $top {*}$last]
+        set level [expr {$level == $bottom ? $top : $bottom}]
+        if {$top >= 6} {
+          set upper 1
+        }
+      }
+      rect {
+      }
+    }
+  }
+  return [list $segments $contacts $upper]
+}
+
+proc contact_on {contact segments contacts} {
+  lassign $contact level x y
+  foreach other $contacts {
+    if {$other eq $contact} {
+      return 1
+    }
+  }
+  foreach segment $segments {
+    lassign $segment other_level x0 y0 x1 y1
+    if {$other_level == $level && $x >= min($x0, $x1) && $x <= max($x0, $x1)
+        && $y >= min($y0, $y1) && $y <= max($y0, $y1)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc contact_in_box {contact level box} {
+  lassign $contact contact_level x y
+  lassign $box x0 y0 x1 y1
+  return [expr {$contact_level == $level && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+# Cuts back the wire of a net that lost the pins lost_iterms: paths are
+# taken away, a leaf at a time, unless they lie on M6 or above, touch such
+# a path, or touch a pin that the net still has. The kept paths are written
+# again step by step, so that they keep their exact shapes. Returns the
+# number of paths taken away.
+proc cut_back_wire {net lost_iterms} {
+  set paths [wire_paths [$net getWire]]
+  set count [llength $paths]
+  set shapes [lmap path $paths { path_shapes $path }]
+
+  set pin_boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set lost_boxes {}
+  foreach iterm $lost_iterms {
+    set box [$iterm getBBox]
+    lappend lost_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength [$net getBTerms]]} {
+    error "rev3: net [$net getName] has a port, which the cut does not read"
+  }
+
+  # Neighbours and the paths that must stay
+  set neighbours [lrepeat $count {}]
+  set fixed [lrepeat $count 0]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $shapes $i] segments contacts upper
+    if {$upper} {
+      lset fixed $i 1
+    }
+    foreach contact $contacts {
+      foreach box $pin_boxes {
+        if {[contact_in_box $contact 1 $box]} {
+          lset fixed $i 1
+        }
+      }
+    }
+    for {set j 0} {$j < $count} {incr j} {
+      if {$i == $j} {
+        continue
+      }
+      lassign [lindex $shapes $j] other_segments other_contacts
+      set joined 0
+      foreach contact $contacts {
+        if {[contact_on $contact $other_segments $other_contacts]} {
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        foreach contact $other_contacts {
+          if {[contact_on $contact $segments $contacts]} {
+            set joined 1
+            break
+          }
+        }
+      }
+      if {$joined} {
+        lset neighbours $i end+1 $j
+      }
+    }
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    if {![lindex $shapes $i 2]} {
+      continue
+    }
+    foreach j [lindex $neighbours $i] {
+      lset fixed $j 1
+    }
+  }
+
+  # Leaves away
+  set kept [lrepeat $count 1]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $kept $i] || [lindex $fixed $i]} {
+        continue
+      }
+      set degree 0
+      foreach j [lindex $neighbours $i] {
+        incr degree [lindex $kept $j]
+      }
+      if {$degree <= 1} {
+        lset kept $i 0
+        set changed 1
+      }
+    }
+  }
+
+  # No kept path may still touch a pin that the net lost.
+  for {set i 0} {$i < $count} {incr i} {
+    if {![lindex $kept $i]} {
+      continue
+    }
+    foreach contact [lindex $shapes $i 1] {
+      foreach box $lost_boxes {
+        if {[contact_in_box $contact 1 $box]} {
+          error "rev3: the wire of [$net getName] still touches a pin that it lost, at $contact"
+        }
+      }
+    }
+  }
+
+  odb::dbWire_destroy [$net getWire]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set removed 0
+  for {set i 0} {$i < $count} {incr i} {
+    if {![lindex $kept $i]} {
+      incr removed
+      continue
+    }
+    lassign [lindex $paths $i] layer type steps
+    $encoder newPath $layer $type
+    foreach step $steps {
+      switch -- [lindex $step 0] {
+        point { $encoder addPoint [lindex $step 1] [lindex $step 2] }
+        via   { $encoder addTechVia [lindex $step 1] }
+        rect  { $encoder addRect {*}[lrange $step 1 4] }
+      }
+    }
+  }
+  $encoder end
+  return $removed
+}

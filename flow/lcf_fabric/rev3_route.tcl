@@ -20,6 +20,7 @@ proc read_list {file_name} {
   return $names
 }
 set touched [lsort [read_list $::env(RESULTS)/rev3_touched_nets.txt]]
+set cut     [read_list $::env(RESULTS)/rev3_cut_nets.txt]
 set used    [read_list $::env(RESULTS)/rev3_used_spares.txt]
 
 proc move_pin {iterm net} {
@@ -304,15 +305,18 @@ foreach line $branches {
 
 # The router's check then counts every violation. Where a branch meets its
 # kept net, the two wires of one net touch in a point, which the check
-# lists as an overlap of zero area on that net alone. Those are written to
-# their own report and left to sign-off's DRC and LVS; any other violation
-# ends the stage.
+# lists as an overlap of zero area on that net alone. A net whose wire was
+# cut back under its wires on M6 and above keeps wires that lead to no pin,
+# which the check lists as dead ends on that net alone. Both kinds are
+# written to their own reports and left to sign-off's DRC and LVS; any
+# other violation ends the stage.
 pnr_hooks::check_routes $reports/rev3_route_check.rpt
 set kept_names [lmap line $branches { lindex $line 0 }]
 set report [open $reports/rev3_route_check.rpt]
 set lines [split [read $report] \n]
 close $report
 set junctions {}
+set dead_ends {}
 set violations {}
 for {set index 0} {$index < [llength $lines]} {incr index} {
   if {![regexp {^violation type: (.*)$} [lindex $lines $index] -> type]} {
@@ -324,6 +328,9 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
   if {$type eq "Overlap" && $point && [regexp {^srcs: net:(\S+)$} $sources -> net_name]
       && [lsearch -exact $kept_names $net_name] >= 0} {
     lappend junctions "$net_name $box"
+  } elseif {$type eq "DeadEnd" && [regexp {^srcs: net:(\S+)$} $sources -> net_name]
+            && [lsearch -exact $cut $net_name] >= 0} {
+    lappend dead_ends "$net_name $box"
   } else {
     lappend violations "$type $sources $box"
   }
@@ -331,7 +338,11 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
 set junction_file [open $reports/rev3_route_junctions.rpt w]
 puts $junction_file [join $junctions \n]
 close $junction_file
-puts "rev3: [llength $junctions] point overlaps at branch junctions, [llength $violations] other violations"
+set dead_end_file [open $reports/rev3_route_dead_ends.rpt w]
+puts $dead_end_file [join $dead_ends \n]
+close $dead_end_file
+puts "rev3: [llength $junctions] point overlaps at branch junctions, [llength $dead_ends] dead ends on cut-back nets,\
+  [llength $violations] other violations"
 if {[llength $violations] > 0} {
   error "rev3: [llength $violations] routing violations, first [lindex $violations 0]"
 }
