@@ -96,7 +96,15 @@ $(STAMPS)/route.sha: $(SLICE_DIR)/4_cts.odb FORCE
 $(STAMPS)/eco.sha: $(SLICE_DIR)/5_route.odb FORCE
 	$(call content_stamp,$< $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(COMMON_TCL) flow/common/eco.tcl $(SLICE_FLOW)/eco.tcl $(PNR_HOOKS),$(LAYOUT_ENV))
 
-$(STAMPS)/final.sha: $(SLICE_DIR)/5_2_eco.odb FORCE
+# A level may hold its routed slice to a lower slew limit (SLICE_SLEW_ECO, in
+# ps) in a stage of its own after the timing ECO; fill then starts from it.
+SLICE_SLEW_ECO   ?=
+SLICE_FINAL_FROM  = $(if $(SLICE_SLEW_ECO),5_3_slew,5_2_eco)
+
+$(STAMPS)/slew.sha: $(SLICE_DIR)/5_2_eco.odb FORCE
+	$(call content_stamp,$< $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(COMMON_TCL) flow/common/eco.tcl $(SLICE_FLOW)/slew.tcl $(PNR_HOOKS) tools/pnr_limits.tcl,$(LAYOUT_ENV) $(SLICE_SLEW_ECO))
+
+$(STAMPS)/final.sha: $(SLICE_DIR)/$(SLICE_FINAL_FROM).odb FORCE
 	$(call content_stamp,$< $(SLICE_SDC) $(COMMON_TCL) $(SLICE_FLOW)/final.tcl $(PNR_HOOKS),$(LAYOUT_ENV))
 
 $(STAMPS)/gds.sha: $(SLICE_DIR)/6_final.def FORCE
@@ -138,9 +146,16 @@ $(SLICE_DIR)/5_2_eco.odb: $(STAMPS)/eco.sha
 	  $(call run_pnr,$(SLICE_FLOW)/eco.tcl,$(LOGS)/5_2_eco.log)
 	@head -1 $(REPORTS)/5_2_eco_changes.rpt
 
+# Slew ECO, where the level sets a limit of its own
+$(SLICE_DIR)/5_3_slew.odb: $(STAMPS)/slew.sha
+	@echo "slew ECO: log $(LOGS)/5_3_slew.log, changes $(REPORTS)/5_3_slew_changes.rpt"
+	@$(LAYOUT_ENV) SHIFT_SDC=$(SLICE_SHIFT_SDC) SLEW_ECO_PS=$(SLICE_SLEW_ECO) INPUT_DB=$(SLICE_DIR)/5_2_eco.odb \
+	  $(call run_pnr,$(SLICE_FLOW)/slew.tcl,$(LOGS)/5_3_slew.log)
+	@grep '^slew ECO:' $(LOGS)/5_3_slew.log; head -1 $(REPORTS)/5_3_slew_changes.rpt
+
 $(SLICE_DIR)/6_final.odb: $(STAMPS)/final.sha
 	@echo "fill and final checks: log $(LOGS)/6_final.log"
-	@$(LAYOUT_ENV) INPUT_DB=$(SLICE_DIR)/5_2_eco.odb $(call run_pnr,$(SLICE_FLOW)/final.tcl,$(LOGS)/6_final.log)
+	@$(LAYOUT_ENV) INPUT_DB=$(SLICE_DIR)/$(SLICE_FINAL_FROM).odb $(call run_pnr,$(SLICE_FLOW)/final.tcl,$(LOGS)/6_final.log)
 
 $(SLICE_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	@echo "GDS: log $(LOGS)/6_gds.log"

@@ -47,11 +47,12 @@ endif
 # 290 um2, so the base fixes the leaf size at the grade's.
 # Sign-off read one hold cell's output at 320.5 ps against the 320 ps
 # limit, where the flow read it under, so the base's routed repair holds
-# slews to 310 ps.
+# slews to 310 ps, and it runs no slew ECO of its own.
 SLICE_SPARE     := lcf_slice_1ghz_spare
 SLICE_SPARE_DIR ?= build/$(SLICE_SPARE)
 
 SLICE_SPARE_MAKE = $(SLICE_1GHZ_MAKE) SLICE_DIR=$(SLICE_SPARE_DIR) SPARE_FROM=$(SLICE_1GHZ_DIR) SPARE_REACH=20 SLICE_LEAF_SINKS=36 SLICE_SLEW_LIMIT=310 \
+                   SLICE_SLEW_ECO= \
                    SLICE_CTS_FROM=$(SLICE_SPARE_DIR)/3_1_spare.odb
 
 slice-spare-stage: slice-1ghz-place

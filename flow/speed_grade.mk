@@ -19,8 +19,14 @@ SLICE_1GHZ     := lcf_slice_1ghz
 SLICE_1GHZ_DIR ?= build/$(SLICE_1GHZ)
 SLICE_1GHZ_SDC ?= constraints/$(SLICE_1GHZ).func.sdc
 
+# Sign-off read one SRAM data input's driver 0.3 ps over the 320 ps slew
+# limit where this flow read it under (run 070), so the grade's routed
+# slice is held to 310 ps in a slew ECO of its own after the timing ECO.
+SLICE_1GHZ_SLEW_ECO ?= 310
+
 SLICE_1GHZ_MAKE = $(MAKE) --no-print-directory SLICE_DIR=$(SLICE_1GHZ_DIR) SLICE_SDC=$(SLICE_1GHZ_SDC) \
-                  SLICE_SHIFT_SDC=constraints/$(SLICE_1GHZ).shift.sdc SLICE_PIN_SOURCE=$(SLICE_DIR)/2_floorplan.def
+                  SLICE_SHIFT_SDC=constraints/$(SLICE_1GHZ).shift.sdc SLICE_PIN_SOURCE=$(SLICE_DIR)/2_floorplan.def \
+                  SLICE_SLEW_ECO=$(SLICE_1GHZ_SLEW_ECO)
 
 # The pins are the released slice's, read from its floorplan.
 slice-1ghz-synth: slice-1ghz-%:
