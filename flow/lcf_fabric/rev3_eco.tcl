@@ -498,6 +498,17 @@ foreach name [lsort -unique $eco::touched] {
   if {![llength $new_pins]} {
     continue
   }
+  # A net with no wire on M6 or above and under 2 um of wire on M2 to M4
+  # (two neighbouring cells joined by one short M2 wire) leaves no tap
+  # that the router can enter, so it is routed whole, as a net that lost
+  # a pin.
+  lassign [tap_wire_length [$net getWire]] tap_length upper
+  if {!$upper && $tap_length < [ord::microns_to_dbu 2.0]} {
+    lappend eco::lost $name
+    puts [format "rev3: %s has %.2f um of wire on M2 to M4 and none above, so it is routed whole" $name \
+      [ord::dbu_to_microns $tap_length]]
+    continue
+  }
   set candidates [tap_candidates $net [expr {$sum_x / [llength $new_pins]}] [expr {$sum_y / [llength $new_pins]}]]
   if {![llength $candidates]} {
     error "rev3: net $name has no M2 to M4 wire to tap"

@@ -264,3 +264,23 @@ proc cut_back_wire {net lost_iterms} {
   $encoder end
   return $removed
 }
+
+# Length of a wire's segments on M2 to M4, where taps stand, and whether any
+# part of it lies on M6 or above: {length upper}
+proc tap_wire_length {wire} {
+  set length 0
+  set upper 0
+  foreach path [wire_paths $wire] {
+    lassign [path_shapes $path] segments contacts path_upper
+    if {$path_upper} {
+      set upper 1
+    }
+    foreach segment $segments {
+      lassign $segment level x0 y0 x1 y1
+      if {$level >= 2 && $level <= 4} {
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      }
+    }
+  }
+  return [list $length $upper]
+}
