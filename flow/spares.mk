@@ -103,8 +103,12 @@ fabric-spare-stage: fabric-1ghz-place slice-spare-abstract
 	@$(FABRIC_SPARE_MAKE) $(FABRIC_SPARE_DIR)/3_1_spare.odb
 
 fabric-spare-cts fabric-spare-shift-hold fabric-spare-route fabric-spare-eco fabric-spare-final fabric-spare-gds \
-fabric-spare-views fabric-spare-picture: fabric-spare-%: fabric-1ghz-place slice-spare-abstract
+fabric-spare-views: fabric-spare-%: fabric-1ghz-place slice-spare-abstract
 	@$(FABRIC_SPARE_MAKE) fabric-$*
+
+# The base's final top; it has no placement stage of its own to draw.
+fabric-spare-picture: fabric-1ghz-place slice-spare-abstract
+	@$(FABRIC_SPARE_MAKE) fabric-picture FABRIC_PICTURE_STAGE=6_final
 
 fabric-spare-gds: slice-spare-gds
 
