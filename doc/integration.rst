@@ -3,8 +3,10 @@ Chip integration
 =================
 
 The fabric ``lcf_fabric`` is a hard block of 562.68 x 281.34 um on ASAP7,
-signed off at 900 MHz as release 1.0 (run 050). A chip carries
-four of them. This document states what the chip must provide at the
+signed off at 900 MHz as release 1.0 (run 050) and, laid out again from
+the mended RTL with the same outline and pins, as release 1.5 (run 071).
+Its figures below are release 1.5's (run 071) unless a run is named. A
+chip carries four of them. This document states what the chip must provide at the
 block's boundary and what it must check there. Port functions and protocols
 are those of the Holme-LCF interface specification, and reset sequencing is
 that of the Holme-LCF specification, section 6. Figures that rest on the
@@ -16,7 +18,8 @@ cell-delay derate, are estimates.
 
 Signal pins lie on the die edges, supply pins on M9 over the whole die.
 The edges are listed in the table below, with the positions of the final
-DEF of run 050 (origin at the southwest corner).
+DEF of run 071, which keeps release 1.0's pins (origin at the southwest
+corner).
 
 ======  ===============================================  =====  =========  ==========================
 Edge    Pins                                             Count  Layer      Span (um)
@@ -56,22 +59,22 @@ fabric's GDS. No top wire crosses a slice between a pin and its logic.
 ``core_clk`` enters on the west edge at y = 5.20 um, beside the southwest
 corner, on an M6 pin one track (0.032 um) wide. The fabric builds its own
 tree from that pin to the eight slices and the top's registers. On the
-released layouts, the registers of both levels arrive 466.0 to 515.8 ps
-after the pin at SS (limit 595 ps), with 49.8 ps of skew at SS and 84.9 ps
-at FF (``make own-checks``, run 050).
+layouts of release 1.5, the registers of both levels arrive 459.4 to
+513.8 ps after the pin at SS (limit 595 ps), with 54.4 ps of skew at SS and
+66.4 ps at FF (``make own-checks``, run 071).
 
 Every port delay of the constraints counts from the fabric's mean clock
 arrival at its registers, measured from the ``core_clk`` pin. The chip must
 clock the port registers of the engines, the coprocessors and the AXI4-Lite
 master at that latency after the fabric's pin, within 50 ps. The latencies
-that sign-off measured in run 050 are listed in the table below (ps).
+that sign-off measured in run 071 are listed in the table below (ps).
 
 ==============  =====  ======  ======  ======  ==========
 Clock           Mode   SS      TT      FF      Tolerance
 ==============  =====  ======  ======  ======  ==========
-``core_clk``    func   452.6   357.0   304.5   +/- 50
-``cfg_clk``     func   451.7   336.4   272.1   +/- 50
-``core_clk``    shift  453.6   357.5   304.6   +/- 50
+``core_clk``    func   447.6   352.1   299.7   +/- 50
+``cfg_clk``     func   443.7   330.4   267.4   +/- 50
+``core_clk``    shift  448.6   352.6   299.8   +/- 50
 ==============  =====  ======  ======  ======  ==========
 
 The engines and coprocessors use the ``core_clk`` row, and the AXI4-Lite
@@ -152,9 +155,9 @@ Every port, shift mode    core_clk    10,000      2,000   2,000   0
 The fabric's part of a path is the rest of the period, less 33 ps of setup
 uncertainty, under derates of 5% on cells and nets. Every input is driven
 by ``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF. At these
-budgets run 050 left +13.6 ps of setup at SS at the worst input
-(``eng_req_valid[5]``), +218.2 ps at the worst output (``cop_req_id[6]``)
-and +7.7 ps of hold at FF (``scan_in[22]``). An outside register clocked
+budgets run 071 left +15.9 ps of setup at SS at the worst input
+(``eng_req_valid[10]``) and +3.2 ps of hold at FF (``scan_in[12]``, a
+slice's scan input); no output path is among sign-off's worst. An outside register clocked
 50 ps late leaves 395 ps for an engine input, so the chip must time every
 interface path with its own clock latencies.
 
@@ -166,7 +169,7 @@ alternating every 4 um (8.0 um pitch per rail), over M8 straps of the same
 width and pitch. M7 straps (0.544 um, 10.8 um pitch per rail) join the
 slices' M6 supply straps. Each rail's bumps are 40 um apart, and the other
 rail's are 20 um off in both directions, so every bump lands on a crossing
-of its own rail's M8 and M9 straps. Sign-off (run 050) fed each rail at 98
+of its own rail's M8 and M9 straps. Sign-off (run 071) fed each rail at 98
 such points, each a 1.6 um square on M9. The table below gives their
 positions (um).
 
@@ -189,14 +192,14 @@ belongs to the chip.
 =====  ======  =======  ===========  ===========  =====================
 Level  Share   At TT    VDD          VSS          Run
 =====  ======  =======  ===========  ===========  =====================
-Slice  1.0%    7.0 mV   0.59%        0.64%        050
-Top    2.0%    14.0 mV  1.31%        1.26%        050
-Sum    3.0%    21.0 mV  1.91%        1.89%        050, ``make own-ir``
+Slice  1.0%    7.0 mV   0.59%        0.64%        070
+Top    2.0%    14.0 mV  1.37%        1.31%        071
+Sum    3.0%    21.0 mV  1.96%        1.95%        071, ``make own-ir``
 =====  ======  =======  ===========  ===========  =====================
 
-Power on the fabric's workload is 308.7 mW at TT (run 050), of which
-304.0 mW is the eight slices at 38.0 mW each (run 050). Each rail therefore
-carries 441 mA at 0.70 V, 54.3 mA of it for each slice and 4.5 mA for each
+Power on the fabric's workload is 321.5 mW at TT (run 071), of which
+317.0 mW is the eight slices at 39.62 mW each (run 070). Each rail therefore
+carries 459 mA at 0.70 V, 56.6 mA of it for each slice and 4.7 mA for each
 bump on average. These are estimates, because every SRAM is taken at
 1.5 mW. No other corner was analysed.
 
@@ -215,19 +218,20 @@ Port               Dir  Width  Use
 ``scan_out``       out  136    Chain outputs
 =================  ===  =====  ==========================================
 
-The fabric holds 136 chains of 67,277 flops in all. Chains 0 to 7 are the
+The fabric holds 136 chains of 67,309 flops in all. Chains 0 to 7 are the
 top's own, of 605 or 606 flops. Chain 8 + 16s + c is chain c of slice s,
-of 487 or 488 flops. The scan flop drives QN only, so 35 chains invert
-(chains 0, 2 and 5, and chain c = 0, 4, 8 or 12 of every slice). Every
-flop shifts on ``core_clk`` at 10 ns (100 MHz), so one load of the longest
-chain takes 606 cycles (6.06 us). The own scan check (``make own-checks``,
-run 050) traced all 136 chains and shifted 49,955 bits through them in 862
-cycles without a mismatch. Shift mode met setup by 7,256 ps at SS and hold
-by 7.8 ps at FF (run 050). In functional mode ``scan_en`` must be held at
-0 and ``scan_mode`` at 0. Capture (``scan_mode`` at 1, ``scan_en`` at 0)
-is timed at the shift clock by the project's flat timing check alone, with
-+7.2 ps of hold at FF (run 051). Capture at the functional clock is not
-timed.
+of 488 flops. The scan flop drives QN only, so three chains invert (chains
+0, 2 and 5); the own scan check's chain report
+(``build/own_checks/scan_fabric/chains.rpt``) gives each chain's length and
+polarity. Every flop shifts on ``core_clk`` at 10 ns (100 MHz), so one load
+of the longest chain takes 606 cycles (6.06 us). The own scan check
+(``make own-checks``, run 071) traced all 136 chains and shifted 49,923
+bits through them in 862 cycles without a mismatch. Shift mode met setup
+by 7,233 ps at SS and hold by 3.5 ps at FF (run 071). In functional mode
+``scan_en`` must be held at 0 and ``scan_mode`` at 0. Capture
+(``scan_mode`` at 1, ``scan_en`` at 0) is timed at the shift clock by the
+project's flat timing check alone, with +7.9 ps of hold at FF (run 071).
+Capture at the functional clock is not timed.
 
 8. Hand-off views
 =================
@@ -268,8 +272,9 @@ timer can no longer credit the clock path that the port register and the
 fabric's register share. Output paths therefore read 4 to 46 ps less setup
 slack at the fabric (SS, func) than under the project's own constraints,
 and input paths read the same. Reading each SDC back with its netlist,
-SPEF and Liberty gave no warning about a missing object in any of the 12
-files (``make handoff``, run 050, on the layouts of release 1.0).
+SPEF and Liberty gave no warning about a missing object in any of the 108
+files of the nine configurations (``make handoff``, run 071, on the layouts
+of release 1.5).
 
 Revision 2 of the fabric is handed off beside revision 1 under the name
 ``lcf_fabric_rev2`` (GDS, final netlist, SPEF, and the SDC of both modes at
@@ -350,9 +355,9 @@ so chip integration can place it without its GDS.
 The trunk and H-tree are 33 um shorter than the fabric's, so the derivative
 clocks its registers earlier. In release 1.5 its registers of both levels
 arrive 457.0 to 499.1 ps after the ``core_clk`` pin at SS, with 42.0 ps of
-skew at SS and 63.4 ps at FF (``make own-checks-compact``, run 070). The
+skew at SS and 63.4 ps at FF (``make own-checks-compact``, run 071). The
 mean latencies that its port budgets count from are listed in the table
-below (ps, run 070). They replace those of section 2 for the derivative.
+below (ps, run 071). They replace those of section 2 for the derivative.
 
 ==============  =====  ======  ======  ======  ==========
 Clock           Mode   SS      TT      FF      Tolerance
@@ -384,13 +389,13 @@ at TT).
 =====  ======  ===========  ===========  =====================
 Level  Share   VDD          VSS          Run
 =====  ======  ===========  ===========  =====================
-Slice  1.0%    0.59%        0.64%        050
-Top    2.0%    1.40%        1.31%        060
-Sum    3.0%    1.99%        1.95%        060, own checks
+Slice  1.0%    0.59%        0.64%        070
+Top    2.0%    1.46%        1.37%        071
+Sum    3.0%    2.05%        2.01%        071, own checks
 =====  ======  ===========  ===========  =====================
 
-Power on the fabric's workload is 308.51 mW at TT (run 060, an estimate),
-of which 303.98 mW is the eight slices.
+Power on the fabric's workload is 321.29 mW at TT (run 071, an estimate),
+of which 316.99 mW is the eight slices.
 
 10.4 Hand-off views
 -------------------
@@ -415,7 +420,7 @@ slice's outline, pins, macro places and grid, and the top keeps the
 derivative's outline, pins, bumps and band, so a chip swaps the grade's
 views in without a change to its floorplan. Everything in section 10 holds
 for the grade except what this section gives. Its figures are those of run
-070 (release 1.5).
+071 (release 1.5).
 
 11.1 Clocks
 -----------
@@ -423,24 +428,24 @@ for the grade except what this section gives. Its figures are those of run
 ``core_clk`` runs at 1000 ps and ``cfg_clk``, divided by two at the root, at
 2000 ps. Scan shift stays at 10 ns. The port budgets of section 5 are
 unchanged in ps, so each port leaves 111 ps less inside the fabric. The
-registers of both levels arrive 439.3 to 483.4 ps after the ``core_clk``
-pin at SS, with 44.1 ps of skew at SS and 56.5 ps at FF. The mean
+registers of both levels arrive 446.8 to 495.6 ps after the ``core_clk``
+pin at SS, with 48.8 ps of skew at SS and 64.5 ps at FF. The mean
 latencies that the grade's port budgets count from are listed in the table
-below (ps, sign-off's figures of run 070).
+below (ps, sign-off's figures of run 071).
 
 ==============  =====  ======  ======  ======  ==========
 Clock           Mode   SS      TT      FF      Tolerance
 ==============  =====  ======  ======  ======  ==========
-``core_clk``    func   428.3   337.0   286.6   +/- 50
-``cfg_clk``     func   440.6   328.5   265.6   +/- 50
-``core_clk``    shift  428.7   337.1   286.4   +/- 50
+``core_clk``    func   434.4   342.0   291.2   +/- 50
+``cfg_clk``     func   453.7   339.0   274.9   +/- 50
+``core_clk``    shift  435.0   342.3   291.2   +/- 50
 ==============  =====  ======  ======  ======  ==========
 
 Inside the grade, the top's mean register arrival stays between 30 ps ahead
 of and 10 ps behind each slice's mean at SS and FF, since the slice repairs
 the engine inputs' hold only for a 30 ps lead. Run 064 measured -11.4 to
-+1.6 ps at SS and -20.2 to -7.7 ps at FF, and run 070 -22.6 to 0.0 ps over
-both corners. A chip that uses the grade's top
++1.6 ps at SS and -20.2 to -7.7 ps at FF, and run 071 -23.9 to -2.6 ps
+over both corners. A chip that uses the grade's top
 uses its slice too: the released slice holds those inputs for the release's
 100 ps window, and the grade's slice for 30 ps.
 
@@ -453,12 +458,12 @@ below (% of 0.70 V at TT).
 =====  ======  ===========  ===========  =====================
 Level  Share   VDD          VSS          Run
 =====  ======  ===========  ===========  =====================
-Slice  1.0%    0.63%        0.68%        070
-Top    2.0%    1.51%        1.42%        070
-Sum    3.0%    2.14%        2.10%        070, own checks
+Slice  1.0%    0.63%        0.68%        071
+Top    2.0%    1.51%        1.42%        071
+Sum    3.0%    2.14%        2.10%        071, own checks
 =====  ======  ===========  ===========  =====================
 
-Power on the fabric's workload at 1000 ps is 332.53 mW at TT (run 070, an
+Power on the fabric's workload at 1000 ps is 332.70 mW at TT (run 071, an
 estimate).
 
 11.3 Hand-off views
@@ -481,9 +486,8 @@ Both keep the grade's module, clock, mode and port names, outlines, pins and
 constraints, so a chip takes the base or revision 3 in place of the grade
 without touching its floorplan or its SDC. On release 1.4's base, revision
 3 needed eight new masks, M2 to M5 and V1 to V4 (Holme-LCF revision 3
-metal-only ECO, section 4). On release 1.5's base its route also takes one
-rewired net off an M6 and M7 via stack, so revision 3 of release 1.5 is
-not signed off (run 070).
+metal-only ECO, section 4), and on release 1.5's base the same eight (run
+071).
 
 12.1 Spare cells
 ----------------
@@ -492,10 +496,11 @@ Every standard cell of the base lies within 20 um of a spare group in the
 slice and within 40 um at the top, straight between centres. A group holds
 one inverter, buffer, NAND2, NOR2, AOI22, OAI22, XOR2, scan flop, tie-high
 and tie-low, with every input on the group's tie-low net and every output
-open. The slice holds 29 groups and the top 56. A chip ECO takes a spare
+open. The slice holds 26 groups (run 070) and the top 54 (run 071). A chip ECO takes a spare
 by freeing its inputs from the tie net; the spare flop's clock must then
 join a clock net, which changes the clock tree, so a metal-only change
-should keep to the gates. Revision 3 uses 11 of the top's spares in release 1.5.
+should keep to the gates. Revision 3 uses 15 of the top's spares in release
+1.5: 11 gates and four buffers.
 
 ``make handoff`` writes one spare list for each level, with every spare's
 instance, kind, master, centre and orientation and whether revision 3 uses
@@ -515,6 +520,6 @@ slice. Both tops get an abstract LEF.
 -----------------
 
 The base's top keeps at least +6 ps of hold at sign-off in both modes at SS
-and FF (+11.7 ps at FF in run 070), so that a small
+and FF (+7.8 ps at FF in run 071), so that a small
 edit in the west block needs no repair. The reserve is spent by the
 change: revision 3's own timing report reads the constraints as they stand.

@@ -1135,9 +1135,14 @@ room that the grade's cell-area goals leave.
 =====  ======  =====  =============  ========================================
 Level  Groups  Cells  Area (um2)     Room under the goal in run 064 (um2)
 =====  ======  =====  =============  ========================================
-Slice  29      290    28.75          57.2 (5,172 against 5,114.8)
-Top    56      560    55.52          58.5 (4,873 against 4,814.5)
+Slice  26      260    25.78          57.2 (5,172 against 5,114.8)
+Top    54      540    53.54          58.5 (4,873 against 4,814.5)
 =====  ======  =====  =============  ========================================
+
+The counts follow each build's placement. They are those of release 1.5:
+the slice's from run 070 and the top's from run 071, on the grade's
+placements of that release. Release 1.4's placements (run 064) gave 29
+groups in the slice (28.75 um2) and 56 at the top (55.52 um2).
 
 15.3 Order of stages
 --------------------
