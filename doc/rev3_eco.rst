@@ -15,7 +15,7 @@ The change is made in metal alone, on the routed and signed-off top of the
 specification, section 15). No cell is added, removed, moved or resized,
 the fill stays, and the wires of the clock trunk and H-tree on M6 and M7
 do not move. The slice is not touched. Figures in this document come from
-run 069, on the base as the repository builds it, unless a run is named.
+run 071, on the base as the repository builds it, unless a run is named.
 
 1. Sources
 ==========
@@ -102,34 +102,29 @@ gate's placed neighbours (anchor) and from the centre of the whole change
 =========  ========================  ===================  =========  ==========
 Gate       Function                  Spare                Anchor um  Cone um
 =========  ========================  ===================  =========  ==========
-rev3_0     AOI22                     ``spare_g35_aoi22``  13.4       49.5
-rev3_1     inverter                  ``spare_g35_inv``    6.2        49.2
-rev3_2     NOR2                      ``spare_g32_nor2``   15.8       55.8
-rev3_3     NAND2                     ``spare_g35_oai22``  99.6       49.3
-rev3_4     NAND2                     ``spare_g35_nand2``  12.9       49.3
-rev3_5     NOR2                      ``spare_g01_aoi22``  46.0       88.7
-rev3_6     inverter                  ``spare_g01_inv``    21.2       88.6
-rev3_7     NOR2                      ``spare_g01_nor2``   18.2       88.8
-rev3_8     NOR2                      ``spare_g35_nor2``   18.8       49.4
-rev3_9     NOR2                      ``spare_g32_aoi22``  16.6       55.9
-rev3_10    inverter                  ``spare_g32_inv``    15.7       55.5
-rev3_r0    buffer on ``rev3_n5``     ``spare_g16_buf``    18.6       -
-rev3_r1    buffer on ``_17029_``     ``spare_g00_buf``    9.3        -
+rev3_0     AOI22                     ``spare_g22_aoi22``  5.2        24.1
+rev3_1     inverter                  ``spare_g22_inv``    5.4        23.4
+rev3_2     NOR2                      ``spare_g40_nor2``   37.4       80.5
+rev3_3     NAND2                     ``spare_g40_nand2``  21.7       80.8
+rev3_4     inverter                  ``spare_g20_inv``    16.0       20.7
+rev3_5     NOR2                      ``spare_g15_nor2``   26.4       44.6
+rev3_6     NOR2                      ``spare_g12_aoi22``  26.1       85.4
+rev3_7     NOR2                      ``spare_g12_nor2``   29.6       85.4
+rev3_8     NOR2                      ``spare_g20_nor2``   17.7       20.1
+rev3_9     NOR2                      ``spare_g40_aoi22``  38.4       80.9
+rev3_10    inverter                  ``spare_g40_inv``    38.0       80.9
+rev3_r0    buffer on ``rev3_n4``     ``spare_g40_buf``    37.5       -
+rev3_r1    buffer on ``rev3_n8``     ``spare_g20_buf``    37.5       -
+rev3_r2    buffer on ``rev3_n10``    ``spare_g22_buf``    31.5       -
+rev3_r3    buffer on ``_08044_``     ``spare_g23_buf``    31.5       -
 =========  ========================  ===================  =========  ==========
 
-For the two buffers, the distance is from the point half way along the
-repeated net and from the tap. Three groups give the eleven gates and two
-more the buffers. The cone reads decode nets near the
-west block's lower end (group g01, at the die's south edge) and ends at the
-registers near y = 130 um (groups g32 and g35), 138 um apart, which the
-spare buffer of group g16 bridges. The NAND2 of ``rev3_3`` stands on
-group g35 and reads ``_17029_``, whose nearest wire runs 133 um away by the
-south edge. Its branch alone gave the OAI22's input 321.8 ps of slew
-against the 320 ps limit on the base that a fresh clone builds (run 069),
-so the spare buffer of group g00, 9.3 um from that wire, now drives it. A first mapping that took each gate's
-nearest spare of its own kind spread the cone over six groups and read
--996 ps of setup at ``write_error``; the cost by added wire and the
-stand-ins brought it to -93.5 ps, and the repeater to a pass.
+For the buffers, the distance is from the point half way along the
+repeated net (``rev3_r0`` to ``rev3_r2``) and from the tap (``rev3_r3``).
+Five groups give the eleven gates, and four groups the buffers. The
+figures are those of run 071, on the base that the repository builds;
+``build/lcf_fabric_1ghz_rev3/reports/rev3_spares.rpt`` lists them for any
+build.
 
 3. Layout
 =========
@@ -140,16 +135,23 @@ stand-ins brought it to -93.5 ps, and the repeater to a pass.
 ``flow/lcf_fabric/rev3_eco.tcl`` reads the base's final database, applies
 the patch onto the spares and starts incremental global routing. A net that
 lost a pin (the two changed register inputs, the spares' tie nets and the
-repeated net) has its wires destroyed. A net that only gained the pins of
-used spares keeps its wires, on M6 and M7 too, and its new pins move to a
-branch net, which ends on a tap: a pin drawn on one of the kept net's M2 or
-M3 wires, the nearest first, else on M4. Where that tap lies more than 50
-um from the new pins, the free spare buffer nearest the tap takes the new
-pins on a net of its own, and the branch ends on the buffer's input, so
-that the kept net's driver sees a short branch. The touched nets get new
-guides on M2 to M5 (``5_1_edit.odb``). Eight nets keep their wires this way
-in run 069, one of them through a buffer. The stage fails if any cell was
-added, removed, resized or moved.
+repeated net) has its wires destroyed, unless it has wires on M6 or above.
+Such a net keeps its wire, cut back path by path from the lost pins to the
+nearest part that still joins one of its pins or its wires on M6 and above
+(``cut_back_wire`` in ``rev3_procs.tcl``), and the stage fails if a kept
+path still touches a lost pin. A net that only gained the pins of used
+spares, or whose wire was cut back, keeps its wires, on M6 and M7 too, and
+its new pins move to a branch net, which ends on a tap: a pin drawn on one
+of the kept net's M2 or M3 wires, the nearest first, else on M4. Where that
+tap lies more than 50 um from the new pins, the free spare buffer nearest
+the tap takes the new pins on a net of its own, and the branch ends on the
+buffer's input, so that the kept net's driver sees a short branch. A
+gaining net with no wire on M6 or above and under 2 um of wire on M2 to M4
+offers no tap that the router can enter, and is routed whole, as a net that
+lost a pin. The touched nets get new guides on M2 to M5 (``5_1_edit.odb``).
+In run 071 six nets keep their wires this way, one of them through a
+buffer, and three short ones are routed whole. The stage fails if any cell
+was added, removed, resized or moved.
 
 3.2 Routing
 -----------
@@ -168,15 +170,18 @@ wire back.
 
 The router's check must then be clean but for the point overlaps where a
 branch meets its kept net, which it lists as overlaps of zero area on that
-net alone. They are written to ``rev3_route_junctions.rpt`` (four in run
-069) and judged by sign-off's DRC and LVS. The stage also fails if any
+net alone, and the ends of a cut-back net's wires that lead to no pin,
+which it lists as dead ends on that net alone. They are written to
+``rev3_route_junctions.rpt`` (one in run 071) and
+``rev3_route_dead_ends.rpt`` (none in run 071; 18 on the base of run 070,
+where the net into ``write_error`` was cut back under its M6 and M7 wires)
+and judged by sign-off's DRC and LVS. The stage also fails if any
 touched, freed or kept net has different wires on M6 or above than in the
-base. In run 069, 40,402 nets were held and 9 freed over the used spares.
-The first routing left a cut spacing on V3 between the branch of
-``_17030_`` and its kept net's via beside the tap, which the join would
-have kept, so that branch moved from its M3 tap to an M2 tap of the same
-distance (18.3 um) and was routed again. The routing then had no violation
-but the 14 between branches and their kept nets.
+base. In run 071, 40,703 nets were held and 6 freed over the used spares.
+The router twice found no way into a tap, so every branch moved on twice
+(the branch of ``_04775_`` to an M3 tap 75.8 um from its new pin), and the
+routing then had no violation but the 8 between branches and their kept
+nets.
 
 3.3 Timing, fill and GDS
 ------------------------
@@ -210,21 +215,22 @@ layers         yes     M6, V6 and M7, where the trunk and H-tree run
 
 ``make rev3-masks`` compares the two GDS files layer by layer, flat, and
 every subcell by name. The masks that changed are listed in the table
-below; every other layer and all 194 subcells are unchanged, and the check
-fails on any change outside M1 to M5 and V0 to V4. M1 holds 13 more shapes,
-each drawn over an existing one, so its mask does not change.
+below (run 071); every other layer and all 206 subcells are unchanged,
+and the check fails on any change outside M1 to M5 and V0 to V4. M1 holds
+15 more shapes, each drawn over an existing one, so its mask does not
+change.
 
 =========  ============  =================  ========================
 Mask       GDS layer     Changed polygons   Changed area (um2)
 =========  ============  =================  ========================
-M2         20/0          58                 0.639
-V1         21/0          79                 0.026
-V2         25/0          74                 0.024
-M3         30/0          67                 2.779
-V3         35/0          60                 0.026
-M4         40/0          48                 6.954
-V4         45/0          38                 0.022
-M5         50/0          19                 4.414
+M2         20/0          66                 0.622
+V1         21/0          73                 0.024
+V2         25/0          93                 0.030
+M3         30/0          66                 4.272
+V3         35/0          36                 0.016
+M4         40/0          48                 6.624
+V4         45/0          60                 0.035
+M5         50/0          30                 9.863
 =========  ============  =================  ========================
 
 A chip built on the base would need eight new masks, M2 to M5 and V1 to V4.
@@ -232,7 +238,7 @@ A chip built on the base would need eight new masks, M2 to M5 and V1 to V4.
 5. Timing
 =========
 
-Sign-off's worst slacks of the base and of revision 3, both from run 069,
+Sign-off's worst slacks of the base and of revision 3, both from run 071,
 are listed in the table below (ps). The change's paths start and end in
 the AXI4-Lite registers on cfg_clk, at half the core clock's frequency,
 and the hold reserve of the base stays whole.
@@ -240,16 +246,18 @@ and the hold reserve of the base stays whole.
 =======================  ==============  ==============
 Mode and corner          Base            Revision 3
 =======================  ==============  ==============
-func SS setup / hold     +47.6 / +28.4   +49.4 / +28.4
-func FF setup / hold     +207.0 / +10.9  +207.0 / +10.9
-shift SS hold            +25.0           +26.5
-shift FF hold            +10.9           +10.9
-Flat timing, func SS     +47.8           +46.1
+func SS setup / hold     +11.7 / +29.5   +11.7 / +29.5
+func FF setup / hold     +204.5 / +7.8   +204.5 / +7.8
+shift SS hold            +22.1           +22.1
+shift FF hold            +7.8            +7.8
+Flat timing, func SS     +6.0            +6.0
 setup (own check)
 =======================  ==============  ==============
 
 The worst setup path of both lies outside the change, from the
-coprocessor input ``cop_rsp_id[11]`` into the response crossbar's skid
-buffer of port 1. It reads 1.8 ps more in revision 3, for a reason that
-was not traced. The timing report stage read no slew, capacitance or
-fanout miss on revision 3 once the far tap of ``_17029_`` was buffered.
+coprocessor input ``cop_rsp_data[185]`` into the response crossbar's skid
+buffer of port 1. The timing report stage read no slew, capacitance or
+fanout miss on revision 3 (+15.6 ps setup at SS and +9.3 ps hold at FF,
+the figures of the router's extraction). Sign-off counts 32 nets rerouted,
+against 17 in the change report, and no cell added, removed, resized or
+moved.
