@@ -66,3 +66,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
 068-rev3-eco,2026-12-25,signoff,34.8,0.0,10.5,0,0,36266,4869.8
 069-release-1-4,2026-12-26,signoff,47.6,0.0,10.9,0,0,35446,4772.6
 070-release-1-5,2026-12-26,signoff,5.8,0.0,11.7,0,0,37000,4839.1
+071-release-1-5-signoff,2026-12-26,signoff,11.7,0.0,7.8,0,0,35730,4727.1

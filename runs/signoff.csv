@@ -6,19 +6,19 @@ lcf_fabric,bench_lone_lookup_rate,0.437
 lcf_fabric,bench_lookup_rate,1
 lcf_fabric,bench_request_latency,6
 lcf_fabric,bench_result_latency,8
-lcf_fabric,cell_area_um2,4889.08
+lcf_fabric,cell_area_um2,4821.1
 lcf_fabric,core_area_um2,156486
 lcf_fabric,die_area_um2,158304
 lcf_fabric,excepted_endpoints,8
 lcf_fabric,exceptions,8
-lcf_fabric,hold_slack_ns,0.007716
+lcf_fabric,hold_slack_ns,0.003199
 lcf_fabric,max_delays_ns,11.111
 lcf_fabric,period_ns,1.111
-lcf_fabric,power_mw,308.687
-lcf_fabric,setup_slack_ns,0.013624
-lcf_fabric,synth_cells,18652
+lcf_fabric,power_mw,321.494
+lcf_fabric,setup_slack_ns,0.01592
+lcf_fabric,synth_cells,18532
 lcf_fabric,timed_endpoints,31226
-lcf_fabric,wire_length_um,880849
+lcf_fabric,wire_length_um,899153
 lcf_fabric_1ghz,bench_beat_rate,0.453
 lcf_fabric_1ghz,bench_burst_result_rate,4
 lcf_fabric_1ghz,bench_cycles,3018
@@ -26,19 +26,19 @@ lcf_fabric_1ghz,bench_lone_lookup_rate,0.437
 lcf_fabric_1ghz,bench_lookup_rate,1
 lcf_fabric_1ghz,bench_request_latency,6
 lcf_fabric_1ghz,bench_result_latency,8
-lcf_fabric_1ghz,cell_area_um2,4725.87
+lcf_fabric_1ghz,cell_area_um2,4860.52
 lcf_fabric_1ghz,core_area_um2,141746
 lcf_fabric_1ghz,die_area_um2,143477
 lcf_fabric_1ghz,excepted_endpoints,8
 lcf_fabric_1ghz,exceptions,8
-lcf_fabric_1ghz,hold_slack_ns,0.006801
+lcf_fabric_1ghz,hold_slack_ns,0.002362
 lcf_fabric_1ghz,max_delays_ns,11
 lcf_fabric_1ghz,period_ns,1
-lcf_fabric_1ghz,power_mw,332.533
-lcf_fabric_1ghz,setup_slack_ns,0.009805
-lcf_fabric_1ghz,synth_cells,18508
+lcf_fabric_1ghz,power_mw,332.703
+lcf_fabric_1ghz,setup_slack_ns,0.035218
+lcf_fabric_1ghz,synth_cells,18550
 lcf_fabric_1ghz,timed_endpoints,31238
-lcf_fabric_1ghz,wire_length_um,693667
+lcf_fabric_1ghz,wire_length_um,696741
 lcf_fabric_1ghz_rev3,bench_beat_rate,0.453
 lcf_fabric_1ghz_rev3,bench_burst_result_rate,4
 lcf_fabric_1ghz_rev3,bench_cycles,3018
@@ -46,19 +46,19 @@ lcf_fabric_1ghz_rev3,bench_lone_lookup_rate,0.437
 lcf_fabric_1ghz_rev3,bench_lookup_rate,1
 lcf_fabric_1ghz_rev3,bench_request_latency,6
 lcf_fabric_1ghz_rev3,bench_result_latency,8
-lcf_fabric_1ghz_rev3,cell_area_um2,4772.59
+lcf_fabric_1ghz_rev3,cell_area_um2,4727.08
 lcf_fabric_1ghz_rev3,core_area_um2,141746
 lcf_fabric_1ghz_rev3,die_area_um2,143477
 lcf_fabric_1ghz_rev3,excepted_endpoints,8
 lcf_fabric_1ghz_rev3,exceptions,8
-lcf_fabric_1ghz_rev3,hold_slack_ns,0.010929
+lcf_fabric_1ghz_rev3,hold_slack_ns,0.007845
 lcf_fabric_1ghz_rev3,max_delays_ns,11
 lcf_fabric_1ghz_rev3,period_ns,1
-lcf_fabric_1ghz_rev3,power_mw,330.036
-lcf_fabric_1ghz_rev3,setup_slack_ns,0.049353
-lcf_fabric_1ghz_rev3,synth_cells,18373
+lcf_fabric_1ghz_rev3,power_mw,330.64
+lcf_fabric_1ghz_rev3,setup_slack_ns,0.011704
+lcf_fabric_1ghz_rev3,synth_cells,18462
 lcf_fabric_1ghz_rev3,timed_endpoints,31238
-lcf_fabric_1ghz_rev3,wire_length_um,688793
+lcf_fabric_1ghz_rev3,wire_length_um,693387
 lcf_fabric_1ghz_spare,bench_beat_rate,0.453
 lcf_fabric_1ghz_spare,bench_burst_result_rate,4
 lcf_fabric_1ghz_spare,bench_cycles,3018
@@ -66,19 +66,19 @@ lcf_fabric_1ghz_spare,bench_lone_lookup_rate,0.437
 lcf_fabric_1ghz_spare,bench_lookup_rate,1
 lcf_fabric_1ghz_spare,bench_request_latency,6
 lcf_fabric_1ghz_spare,bench_result_latency,8
-lcf_fabric_1ghz_spare,cell_area_um2,4839.09
+lcf_fabric_1ghz_spare,cell_area_um2,4727.08
 lcf_fabric_1ghz_spare,core_area_um2,141746
 lcf_fabric_1ghz_spare,die_area_um2,143477
 lcf_fabric_1ghz_spare,excepted_endpoints,8
 lcf_fabric_1ghz_spare,exceptions,8
-lcf_fabric_1ghz_spare,hold_slack_ns,0.011735
+lcf_fabric_1ghz_spare,hold_slack_ns,0.007845
 lcf_fabric_1ghz_spare,max_delays_ns,11
 lcf_fabric_1ghz_spare,period_ns,1
-lcf_fabric_1ghz_spare,power_mw,330.659
-lcf_fabric_1ghz_spare,setup_slack_ns,0.00584
-lcf_fabric_1ghz_spare,synth_cells,18508
+lcf_fabric_1ghz_spare,power_mw,330.639
+lcf_fabric_1ghz_spare,setup_slack_ns,0.011702
+lcf_fabric_1ghz_spare,synth_cells,18550
 lcf_fabric_1ghz_spare,timed_endpoints,31238
-lcf_fabric_1ghz_spare,wire_length_um,689698
+lcf_fabric_1ghz_spare,wire_length_um,692448
 lcf_fabric_compact,bench_beat_rate,0.453
 lcf_fabric_compact,bench_burst_result_rate,4
 lcf_fabric_compact,bench_cycles,3018
