@@ -7,9 +7,8 @@ build: revision 2's frozen table was written again for the rebuilt fabric,
 revision 3 keeps the upper wires of a net that loses a pin, and the 1 GHz
 grade's slice gained a slew ECO, which moved the grade's top and the base,
 on which revision 3 was routed again. Every configuration that changed, or
-that had no verdict in run 070, ran through sign-off again, and all passed
-but revision 2, whose second run had not ended when this record was
-written. No release run from a fresh clone was made.
+that had no verdict in run 070, ran through sign-off again, and all
+passed. No release run from a fresh clone was made.
 
 Revision 3's last lines, as an excerpt of its report:
 
@@ -34,7 +33,7 @@ byte-equal to run 070's.
    SIGNOFF PASS lcf_slice_1ghz: 31 passed; not applicable: antenna, rebuilt, levels
    SIGNOFF PASS lcf_slice_1ghz_spare: 30 passed; not applicable: antenna, rebuilt, levels, record   (run 070)
    SIGNOFF PASS lcf_fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
-   lcf_fabric_rev2: no verdict, the run had not ended; passed so far: lock, size, structure, design, equiv, rtl, bench, frozen, crossings, placement, coverage, gatesim, grid, lvs, mutants, macros, parasitics, electrical, slack, corners, power, drc
+   SIGNOFF PASS lcf_fabric_rev2: 31 passed; not applicable: antenna, rebuilt, record
    SIGNOFF PASS lcf_fabric_compact: 31 passed; not applicable: frozen, antenna, rebuilt
    SIGNOFF PASS lcf_fabric_1ghz: 31 passed; not applicable: antenna, rebuilt, record
    SIGNOFF PASS lcf_fabric_1ghz_spare: 31 passed; not applicable: antenna, rebuilt, record
@@ -127,11 +126,13 @@ and at the worst corner and mode for hold.
    revision 3 nets rerouted      16 (change report)  32 (sign-off), 17 (change report)
    fabric setup, hold            no verdict          +15.9, +3.2 ps
    fabric top cell area, power   no verdict          4,821.1 um2, 321.49 mW
+   revision 2 setup, hold        no verdict          +15.5, +2.5 ps
+   revision 2 cell area, power   no verdict          4,823.3 um2, 321.50 mW
    compact setup, hold, power    +23.1, +9.5 ps, 321.29 mW (layout unchanged; verdict in run 071)
 
 The own checks passed on the fabric, the compact derivative, the grade,
 the base and revision 3 (``make own-checks``, ``own-checks-compact``,
-``own-checks-1ghz``, ``own-checks-spare``, ``own-checks-rev3``), but not yet on revision 2, whose own checks read its sign-off run.
+``own-checks-1ghz``, ``own-checks-spare``, ``own-checks-rev3``), and on revision 2 (``own-checks-rev2``).
 ``make rev3-masks`` passed (eight masks changed, M2 to M5 and V1 to V4;
 206 subcells identical), and ``make handoff`` built every view and read
 each of the 108 stand-alone SDC files back with no warning; it copied
@@ -162,6 +163,3 @@ with three runs side by side again.
 * Revision 3's cut-back of a net under upper wires ran on run 070's base
   only; the base of run 071 has no such net, so the signed-off revision 3
   does not use it.
-* ``lcf_fabric_rev2`` has no verdict in run 071: its second run was still
-  running when this record was written, so its figures in runs/signoff.csv
-  are still release 1.1's, and its own checks did not run.

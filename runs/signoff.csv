@@ -106,19 +106,19 @@ lcf_fabric_rev2,bench_lone_lookup_rate,0.437
 lcf_fabric_rev2,bench_lookup_rate,1
 lcf_fabric_rev2,bench_request_latency,6
 lcf_fabric_rev2,bench_result_latency,8
-lcf_fabric_rev2,cell_area_um2,4891.17
+lcf_fabric_rev2,cell_area_um2,4823.31
 lcf_fabric_rev2,core_area_um2,156486
 lcf_fabric_rev2,die_area_um2,158304
 lcf_fabric_rev2,excepted_endpoints,8
 lcf_fabric_rev2,exceptions,8
-lcf_fabric_rev2,hold_slack_ns,0.007716
+lcf_fabric_rev2,hold_slack_ns,0.002469
 lcf_fabric_rev2,max_delays_ns,11.111
 lcf_fabric_rev2,period_ns,1.111
-lcf_fabric_rev2,power_mw,308.689
-lcf_fabric_rev2,setup_slack_ns,0.012411
-lcf_fabric_rev2,synth_cells,18518
+lcf_fabric_rev2,power_mw,321.503
+lcf_fabric_rev2,setup_slack_ns,0.015533
+lcf_fabric_rev2,synth_cells,18666
 lcf_fabric_rev2,timed_endpoints,31238
-lcf_fabric_rev2,wire_length_um,881781
+lcf_fabric_rev2,wire_length_um,899853
 lcf_slice,bench_beat_rate,0.5
 lcf_slice,bench_burst_result_rate,4
 lcf_slice,bench_lone_lookup_rate,0.436
