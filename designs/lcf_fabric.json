@@ -9,7 +9,7 @@
     "rtl/distributor.sv",
     "rtl/distributor_lane.sv",
     "rtl/eng_ingress.sv",
-    "rtl/entry_quota.sv",
+    "rtl/entry_reserve.sv",
     "rtl/event_counters.sv",
     "rtl/ingress_arbiter.sv",
     "rtl/lcf_fabric.sv",
@@ -74,7 +74,8 @@
       "+test=random +seed=2",
       "+test=cfg_phase_hold",
       "+test=credit_hold",
-      "+test=cfg_reset_held"
+      "+test=cfg_reset_held",
+      "+test=credit_pair"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,7 +9,7 @@
     "build/rev2_src/rtl/distributor.sv",
     "build/rev2_src/rtl/distributor_lane.sv",
     "build/rev2_src/rtl/eng_ingress.sv",
-    "build/rev2_src/rtl/entry_quota.sv",
+    "build/rev2_src/rtl/entry_reserve.sv",
     "build/rev2_src/rtl/event_counters.sv",
     "build/rev2_src/rtl/ingress_arbiter.sv",
     "build/rev2_src/rtl/lcf_fabric.sv",

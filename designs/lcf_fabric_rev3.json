@@ -9,7 +9,7 @@
     "build/rev3_src/rtl/distributor.sv",
     "build/rev3_src/rtl/distributor_lane.sv",
     "build/rev3_src/rtl/eng_ingress.sv",
-    "build/rev3_src/rtl/entry_quota.sv",
+    "build/rev3_src/rtl/entry_reserve.sv",
     "build/rev3_src/rtl/event_counters.sv",
     "build/rev3_src/rtl/ingress_arbiter.sv",
     "build/rev3_src/rtl/lcf_fabric.sv",

@@ -7,7 +7,7 @@
     "rtl/sram_64x28.sv",
     "rtl/sram_128x64.sv",
     "rtl/eng_ingress.sv",
-    "rtl/entry_quota.sv",
+    "rtl/entry_reserve.sv",
     "rtl/ingress_arbiter.sv",
     "rtl/merge_cam.sv",
     "rtl/miss_queue.sv",
@@ -56,7 +56,8 @@
       "+test=random +seed=3",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=credit_hold +seed=1"
+      "+test=credit_hold +seed=1",
+      "+test=credit_pair +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

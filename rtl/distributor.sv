@@ -13,18 +13,18 @@ module distributor
   input  logic [PORTS-1:0]              eng_rsp_credit,
 
   // Entries and appends
-  input  logic [ENTRIES*4-1:0]          entry_beats,
+  input  logic [TABLE*4-1:0]            entry_beats,
   input  logic                          append_valid,
   input  logic [1:0]                    append_port,
   input  logic [ENTRY_BITS-1:0]         append_entry,
-  output logic [ENTRIES-1:0]            entry_empty,
-  output logic [PORTS*ENTRIES-1:0]      entry_held,
+  output logic [TABLE-1:0]              entry_empty,
+  output logic [PORTS*TABLE-1:0]        entry_held,
   output logic [PORTS-1:0]              lane_node,
   output logic [PORTS*4-1:0]            lane_credits,
 
   // Waiter lists
   input  logic [PORTS-1:0]              port_busy,
-  input  logic [PORTS*ENTRIES*4-1:0]    head_valid,
+  input  logic [PORTS*TABLE*4-1:0]      head_valid,
   output logic [PORTS-1:0]              detach_valid,
   output logic [PORTS*ENTRY_BITS-1:0]   lane_entry,
   output logic [PORTS*2-1:0]            lane_beat,
@@ -45,7 +45,7 @@ module distributor
   output logic [PORTS*DATA_BITS-1:0]    eng_rsp_data
 );
 
-  localparam int LISTS = ENTRIES * 4;
+  localparam int LISTS = TABLE * 4;
 
   // ==========================================================================
   // Lanes
@@ -89,7 +89,7 @@ module distributor
 
   // An entry may be freed only when no list, lane or append in flight still
   // refers to it, or its slot could be refilled under a lane.
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+  for (genvar e = 0; e < TABLE; e++) begin : g_entry
     logic [PORTS-1:0] list_waiting;
     logic [PORTS-1:0] lane_holds;
     logic             append_here;
@@ -98,7 +98,7 @@ module distributor
       assign list_waiting[p] = head_valid[p*LISTS + 4*e +: 4] != '0;
       assign lane_holds[p]   = lane_busy[p] & (lane_entry[p*ENTRY_BITS +: ENTRY_BITS] == ENTRY_BITS'(e));
 
-      assign entry_held[p*ENTRIES + e] = list_waiting[p] | lane_holds[p] | (append_here & (append_port == 2'(p)));
+      assign entry_held[p*TABLE + e] = list_waiting[p] | lane_holds[p] | (append_here & (append_port == 2'(p)));
     end
 
     assign append_here    = append_valid & (append_entry == ENTRY_BITS'(e));

@@ -13,8 +13,8 @@ module distributor_lane
   input  logic                     eng_rsp_credit,
 
   // List choice
-  input  logic [ENTRIES*4-1:0]     head_valid,
-  input  logic [ENTRIES*4-1:0]     entry_beats,
+  input  logic [TABLE*4-1:0]       head_valid,
+  input  logic [TABLE*4-1:0]       entry_beats,
   input  logic                     port_busy,
   output logic                     busy,
   output logic [ENTRY_BITS-1:0]    lane_entry,
@@ -52,13 +52,13 @@ module distributor_lane
   // List choice
   // ==========================================================================
 
-  logic [ENTRIES*4-1:0] list_ready;
-  logic [ENTRIES-1:0]   entry_ready;
-  logic [ENTRIES-1:0]   upper;
-  logic [ENTRIES-1:0]   upper_ready;
-  logic [ENTRIES-1:0]   upper_grant;
-  logic [ENTRIES-1:0]   any_grant;
-  logic [1:0]           first_beat [ENTRIES];
+  logic [TABLE*4-1:0]   list_ready;
+  logic [TABLE-1:0]     entry_ready;
+  logic [TABLE-1:0]     upper;
+  logic [TABLE-1:0]     upper_ready;
+  logic [TABLE-1:0]     upper_grant;
+  logic [TABLE-1:0]     any_grant;
+  logic [1:0]           first_beat [TABLE];
   entry_t               upper_entry;
   entry_t               any_entry;
   logic [1:0]           upper_beat;
@@ -71,7 +71,7 @@ module distributor_lane
 
   // Entries from the current one upward come first, so the other beats of
   // an entry are served before the lane moves on and the entry frees early.
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+  for (genvar e = 0; e < TABLE; e++) begin : g_entry
     logic [3:0] ready;
 
     assign ready          = list_ready[4*e +: 4];
@@ -83,14 +83,14 @@ module distributor_lane
   assign upper_ready = entry_ready & upper;
 
   lowest_one #(
-    .WIDTH (ENTRIES)
+    .WIDTH (TABLE)
   ) u_upper_pick (
     .request (upper_ready),
     .grant   (upper_grant)
   );
 
   lowest_one #(
-    .WIDTH (ENTRIES)
+    .WIDTH (TABLE)
   ) u_any_pick (
     .request (entry_ready),
     .grant   (any_grant)
@@ -101,7 +101,7 @@ module distributor_lane
     upper_beat  = '0;
     any_entry   = '0;
     any_beat    = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
+    for (int e = 0; e < TABLE; e++) begin
       upper_entry = upper_entry | ({ENTRY_BITS{upper_grant[e]}} & entry_t'(e));
       upper_beat  = upper_beat | ({2{upper_grant[e]}} & first_beat[e]);
       any_entry   = any_entry | ({ENTRY_BITS{any_grant[e]}} & entry_t'(e));

@@ -5,9 +5,12 @@
 
 package lcf_pkg;
 
-  // Sizing
-  localparam int ENTRIES      = 36;
+  // Sizing. ENTRIES are open to every lookup, and the RESERVED entries above
+  // them only to a port that holds a credit for each of its waiters.
+  localparam int ENTRIES      = 35;
   localparam int ENTRY_BITS   = 6;
+  localparam int RESERVED     = 1;
+  localparam int TABLE        = ENTRIES + RESERVED;
   localparam int PORTS        = 4;
   localparam int SLICES       = 8;
   localparam int NODES        = 64;

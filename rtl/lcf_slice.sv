@@ -46,7 +46,7 @@ module lcf_slice
   output logic [15:0]                 scan_out
 );
 
-  localparam int LISTS = ENTRIES * 4;
+  localparam int LISTS = TABLE * 4;
 
   // Chains are stitched in the layout
   assign scan_out = '0;
@@ -116,12 +116,25 @@ module lcf_slice
   // ==========================================================================
 
   logic [PORTS-1:0]             node_ok;
-  logic [PORTS-1:0]             entry_ok;
+  logic [PORTS-1:0]             credit_room;
+  logic [PORTS-1:0]             reserve_held;
+  logic                         open_room;
   logic                         lookup_hold;
   logic                         lookup_full;
   logic [1:0]                   lookup_owner;
+  logic                         lookup_covered;
   logic                         grant_valid;
   logic [1:0]                   grant_port;
+  logic                         grant_covered;
+  logic                         grant_tentative;
+  logic                         lookup_tentative;
+  logic                         tentative_done;
+  logic                         tentative_drop;
+  logic [PORTS-1:0]             tentative_held;
+  logic [PORTS-1:0]             tentative_taken;
+  logic [PORTS-1:0]             tentative_left;
+  logic                         reserve_join;
+  logic                         reserve_open;
   logic [REQ_BITS-1:0]          grant_data;
 
   logic                         append_valid;
@@ -131,50 +144,76 @@ module lcf_slice
   logic [WORD_BITS-1:0]         append_word;
   logic [TAG_BITS-1:0]          append_tag;
   logic                         miss_push_valid;
-  logic [ENTRIES*LINE_BITS-1:0] entry_line;
-  logic [ENTRIES*4-1:0]         entry_beats;
-  logic [ENTRIES-1:0]           entry_empty;
+  logic [TABLE*LINE_BITS-1:0]   entry_line;
+  logic [TABLE*4-1:0]           entry_beats;
+  logic [TABLE-1:0]             entry_empty;
   logic                         fill_accept;
 
   ingress_arbiter u_arbiter (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .ctl_enable   (enable),
-    .lookup_valid (lookup_valid),
-    .lookup_data  (lookup_data),
-    .lookup_take  (lookup_take),
-    .node_ok      (node_ok),
-    .entry_ok     (entry_ok),
-    .lookup_hold  (lookup_hold),
-    .grant_valid  (grant_valid),
-    .grant_port   (grant_port),
-    .grant_data   (grant_data)
-  );
-
-  merge_cam u_cam (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
-    .scan_en         (scan_en),
+    .ctl_enable      (enable),
+    .lookup_valid    (lookup_valid),
+    .lookup_data     (lookup_data),
+    .lookup_take     (lookup_take),
+    .node_ok         (node_ok),
+    .credit_room     (credit_room),
+    .reserve_held    (reserve_held),
+    .open_room       (open_room),
+    .reserve_open    (reserve_open),
+    .lookup_hold     (lookup_hold),
+    .tentative_held  (tentative_held),
+    .tentative_done  (tentative_taken),
     .grant_valid     (grant_valid),
     .grant_port      (grant_port),
-    .grant_data      (grant_data),
-    .lookup_hold     (lookup_hold),
-    .lookup_full     (lookup_full),
-    .lookup_owner    (lookup_owner),
-    .append_valid    (append_valid),
-    .append_port     (append_port),
-    .append_entry    (append_entry),
-    .append_beat     (append_beat),
-    .append_word     (append_word),
-    .append_tag      (append_tag),
-    .miss_push_valid (miss_push_valid),
-    .entry_line      (entry_line),
-    .entry_beats     (entry_beats),
-    .entry_empty     (entry_empty),
-    .fill_valid      (fill_q_valid),
-    .fill_entry      (fill_q_entry),
-    .fill_beat       (fill_q_beat),
-    .fill_accept     (fill_accept)
+    .grant_covered   (grant_covered),
+    .grant_tentative (grant_tentative),
+    .grant_data      (grant_data)
+  );
+
+  // The port of a tentative lookup in the CAM
+  for (genvar p = 0; p < PORTS; p++) begin : g_tentative
+    logic owner;
+
+    assign owner              = lookup_owner == 2'(p);
+    assign tentative_held[p]  = lookup_full & lookup_tentative & owner;
+    assign tentative_taken[p] = tentative_done & owner;
+    assign tentative_left[p]  = tentative_drop & owner;
+  end
+
+  merge_cam u_cam (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
+    .grant_valid      (grant_valid),
+    .grant_port       (grant_port),
+    .grant_covered    (grant_covered),
+    .grant_tentative  (grant_tentative),
+    .grant_data       (grant_data),
+    .lookup_hold      (lookup_hold),
+    .lookup_full      (lookup_full),
+    .lookup_owner     (lookup_owner),
+    .lookup_covered   (lookup_covered),
+    .lookup_tentative (lookup_tentative),
+    .tentative_done   (tentative_done),
+    .tentative_drop   (tentative_drop),
+    .reserve_join     (reserve_join),
+    .reserve_open     (reserve_open),
+    .open_room        (open_room),
+    .append_valid     (append_valid),
+    .append_port      (append_port),
+    .append_entry     (append_entry),
+    .append_beat      (append_beat),
+    .append_word      (append_word),
+    .append_tag       (append_tag),
+    .miss_push_valid  (miss_push_valid),
+    .entry_line       (entry_line),
+    .entry_beats      (entry_beats),
+    .entry_empty      (entry_empty),
+    .fill_valid       (fill_q_valid),
+    .fill_entry       (fill_q_entry),
+    .fill_beat        (fill_q_beat),
+    .fill_accept      (fill_accept)
   );
 
   // ==========================================================================
@@ -238,6 +277,7 @@ module lcf_slice
       .core_rst_n   (core_rst_n),
       .scan_en      (scan_en),
       .grant_valid  (grant_valid & (grant_port == 2'(p))),
+      .grant_return (tentative_left[p]),
       .node_ok      (node_ok[p]),
       .node_room    (node_room[p*(NODE_BITS+1) +: NODE_BITS+1]),
       .append_valid (port_busy[p]),
@@ -263,7 +303,7 @@ module lcf_slice
   logic [PORTS-1:0]         beat_request;
   logic [PORTS-1:0]         beat_served;
   logic [4*DATA_BITS-1:0]   bank_data;
-  logic [PORTS*ENTRIES-1:0] entry_held;
+  logic [PORTS*TABLE-1:0] entry_held;
   logic [PORTS-1:0]         lane_node;
   logic [PORTS*4-1:0]       lane_credits;
 
@@ -315,19 +355,24 @@ module lcf_slice
   );
 
   // ==========================================================================
-  // Entry bound
+  // Reserved entry admission
   // ==========================================================================
 
-  entry_quota u_quota (
-    .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
-    .entry_held          (entry_held),
-    .lookup_full     (lookup_full),
-    .lookup_owner    (lookup_owner),
-    .node_room           (node_room),
-    .lane_node           (lane_node),
-    .lane_credits        (lane_credits),
-    .entry_ok            (entry_ok)
+  entry_reserve u_reserve (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .entry_held     (entry_held),
+    .grant_valid    (grant_valid),
+    .grant_port     (grant_port),
+    .grant_covered  (grant_covered),
+    .lookup_owner   (lookup_owner),
+    .reserve_join   (reserve_join),
+    .reserve_open   (reserve_open),
+    .node_room      (node_room),
+    .lane_node      (lane_node),
+    .lane_credits   (lane_credits),
+    .credit_room    (credit_room),
+    .reserve_held   (reserve_held)
   );
 
 endmodule

@@ -14,7 +14,7 @@ module miss_queue
   // Allocated entry from the CAM
   input  logic                         push_valid,
   input  logic [ENTRY_BITS-1:0]        push_entry,
-  input  logic [ENTRIES*LINE_BITS-1:0] entry_line,
+  input  logic [TABLE*LINE_BITS-1:0]   entry_line,
 
   // Line request port
   output logic                         miss_valid,
@@ -23,7 +23,7 @@ module miss_queue
   output logic [ENTRY_BITS-1:0]        miss_entry
 );
 
-  logic [ENTRY_BITS-1:0] slot [ENTRIES];
+  logic [ENTRY_BITS-1:0] slot [TABLE];
   logic [ENTRY_BITS-1:0] write_pointer;
   logic [ENTRY_BITS-1:0] read_pointer;
   logic [ENTRY_BITS:0]   count;
@@ -63,17 +63,17 @@ module miss_queue
       count         <= '0;
     end else begin
       if (write) begin
-        write_pointer <= (write_pointer == ENTRY_BITS'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
+        write_pointer <= (write_pointer == ENTRY_BITS'(TABLE - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == ENTRY_BITS'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
+        read_pointer <= (read_pointer == ENTRY_BITS'(TABLE - 1)) ? '0 : read_pointer + 1'b1;
       end
       count <= count + (ENTRY_BITS+1)'(write) - (ENTRY_BITS+1)'(pop);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int s = 0; s < ENTRIES; s++) begin
+    for (int s = 0; s < TABLE; s++) begin
       if (write && write_pointer == ENTRY_BITS'(s)) begin
         slot[s] <= push_entry;
       end
@@ -87,7 +87,7 @@ module miss_queue
   always_comb begin
     head_entry = push_entry;
     if (!bypass) begin
-      for (int s = 0; s < ENTRIES; s++) begin
+      for (int s = 0; s < TABLE; s++) begin
         if (read_pointer == ENTRY_BITS'(s)) begin
           head_entry = slot[s];
         end
@@ -138,7 +138,7 @@ module miss_queue
 
   always_ff @(posedge core_clk) begin
     if (core_rst_n && checks_on) begin
-      assert (!(write && count == (ENTRY_BITS+1)'(ENTRIES)))
+      assert (!(write && count == (ENTRY_BITS+1)'(TABLE)))
         else $error("miss_queue: push into a full queue");
       assert (!(load && taken))
         else $error("miss_queue: output register loaded under a request not yet taken");

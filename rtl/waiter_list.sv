@@ -12,6 +12,7 @@ module waiter_list
 
   // Node reservation
   input  logic                    grant_valid,
+  input  logic                    grant_return,
   output logic                    node_ok,
   output logic [NODE_BITS:0]      node_room,
 
@@ -23,7 +24,7 @@ module waiter_list
   input  logic [TAG_BITS-1:0]     append_tag,
 
   // List heads
-  output logic [ENTRIES*4-1:0]    head_valid,
+  output logic [TABLE*4-1:0]      head_valid,
 
   // Lane access, never in a cycle with an append
   input  logic                    detach_valid,
@@ -35,7 +36,7 @@ module waiter_list
   output logic [NODE_WIDTH-1:0]   read_data
 );
 
-  localparam int LISTS = ENTRIES * 4;
+  localparam int LISTS = TABLE * 4;
 
   typedef logic [NODE_BITS-1:0] node_t;
 
@@ -228,7 +229,9 @@ module waiter_list
   logic [NODE_BITS:0] unreserved;
   logic [NODE_BITS:0] unreserved_next;
 
-  assign unreserved_next = unreserved - (NODE_BITS+1)'(grant_valid) + (NODE_BITS+1)'(release_valid);
+  // A tentative grant that the CAM left gives its node back
+  assign unreserved_next = unreserved - (NODE_BITS+1)'(grant_valid) + (NODE_BITS+1)'(release_valid)
+                         + (NODE_BITS+1)'(grant_return);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
