@@ -118,9 +118,7 @@ reason = "each reset pin enters a two-flop synchronizer in its own domain, which
 # Goals of the derivative
 # ----------------------------------------------------------------------------
 # Set from the plan before the first sign-off: the 6.0 um outline, and no
-# more top cell area or power than release 1.1. The power bound takes the
-# eight slices at their release 1.5 power: 308.7 mW and 8 x (39.62 - 38.00)
-# mW, the slice's growth from run 050 to run 070.
+# more top cell area or power than release 1.1.
 [[goal]]
 figure = "die_area_um2"
 max    = 143500
@@ -131,7 +129,7 @@ max    = 4891
 
 [[goal]]
 figure = "power_mw"
-max    = 321.7
+max    = 308.7
 
 # ----------------------------------------------------------------------------
 # Planted fault

@@ -73,12 +73,11 @@ reason = "the grade is laid out again inside the released slice's outline and pi
 # ----------------------------------------------------------------------------
 # Goals of the grade
 # ----------------------------------------------------------------------------
-# No more cell area than release 1.0's slice (5,172 um2) and the 66 um2 that
-# synthesis gives the entry bound of release 1.5, since the outline is
-# unchanged.
+# Set from the plan before the first sign-off: no more cell area than the
+# released slice, since the outline is unchanged.
 [[goal]]
 figure = "cell_area_um2"
-max    = 5238
+max    = 5172
 
 # ----------------------------------------------------------------------------
 # Planted fault

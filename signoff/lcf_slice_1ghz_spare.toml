@@ -74,11 +74,11 @@ reason = "the base is laid out inside the released slice's outline and pins, so 
 # ----------------------------------------------------------------------------
 # Goals of the base
 # ----------------------------------------------------------------------------
-# The spares fit in the cell area that the grade's slice is held to: release
-# 1.0's 5,172 um2 and the entry bound's 66 um2 at synthesis (release 1.5).
+# Set from the plan before the first sign-off: the spares fit in the cell
+# area that the grade's slice is held to.
 [[goal]]
 figure = "cell_area_um2"
-max    = 5238
+max    = 5172
 
 # ----------------------------------------------------------------------------
 # Planted fault
