@@ -151,7 +151,7 @@ SURVIVOR_DIR     := build/survivor
 SURVIVOR_TB      := tests/survivors/lcf_slice_release_tb.sv
 SURVIVOR_TOP     := lcf_slice_release_tb
 SURVIVOR_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lcf_slice.json"))["files"]))')
-SURVIVOR_MUTANTS := 25 0 35
+SURVIVOR_MUTANTS := 25 0 34 35
 
 # $(1) run folder, $(2) design files
 survivor_run = $(call sim_run,$(1),$(2),$(SURVIVOR_TB),$(SURVIVOR_TOP)); \
