@@ -33,6 +33,12 @@ module lcf_slice_release_tb;
 
   localparam int WAITER_WORD  = 6;
 
+  // Port 3's waiters fill the open entries and leave it without credit room,
+  // so the reserved entry's waiter is placed on port 2. With that waiter and
+  // its six stream hits the port still holds a credit for each waiter and
+  // two more, so its grants are never held.
+  localparam int RESERVED_PORT = 2;
+
   // ==========================================================================
   // Clock and ports
   // ==========================================================================
@@ -278,9 +284,10 @@ module lcf_slice_release_tb;
   task automatic run_case(int entry);
     int       spare;
     int       line_base;
-    int       tag_of [ENTRIES];
-    int       line_of [ENTRIES];
-    bit       seen [ENTRIES];
+    int       waiter_port;
+    int       tag_of [TABLE];
+    int       line_of [TABLE];
+    bit       seen [TABLE];
     int       target [HIT_PORTS];
     int       first_miss_line;
     int       second_miss_line;
@@ -294,6 +301,7 @@ module lcf_slice_release_tb;
     request_t second_request;
     longint   quiet_cycle;
 
+    waiter_port      = (entry < ENTRIES) ? 3 : RESERVED_PORT;
     spare            = (entry + 1) % ENTRIES;
     line_base        = 28'h0A0_0000 + (entry << 8);
     first_miss_line  = line_base + 8'hF0;
@@ -305,7 +313,7 @@ module lcf_slice_release_tb;
       return;
     end
 
-    // Table filled from port 3, one waiter of word 6 (beat 3) per entry
+    // Open entries filled from port 3, one waiter of word 6 (beat 3) per entry
     for (int i = 0; i < ENTRIES; i++) begin
       lookups[3].push_back(lookup(i, WAITER_WORD, line_base + i));
     end
@@ -327,6 +335,24 @@ module lcf_slice_release_tb;
       seen[requests[i].entry]    = 1'b1;
       tag_of[requests[i].entry]  = index;
       line_of[requests[i].entry] = requests[i].line;
+    end
+
+    // Reserved entry, taken by a miss with credit room
+    if (entry >= ENTRIES) begin
+      lookups[RESERVED_PORT].push_back(lookup(entry, WAITER_WORD, line_base + entry));
+      wait_requests(ENTRIES + 1, done);
+      if (!done) begin
+        record(entry, 1'b0, $sformatf("no line request for the miss of port %0d with the open entries full",
+                                      RESERVED_PORT));
+        return;
+      end
+      if (requests[ENTRIES].line != line_base + entry || requests[ENTRIES].entry != entry) begin
+        record(entry, 1'b0, $sformatf("miss of port %0d with the open entries full: request of line %h names entry %0d",
+                                      RESERVED_PORT, requests[ENTRIES].line, requests[ENTRIES].entry));
+        return;
+      end
+      tag_of[entry]  = entry;
+      line_of[entry] = line_base + entry;
     end
 
     // The spare entry completes and frees while the lookup side is idle
@@ -374,13 +400,13 @@ module lcf_slice_release_tb;
     fills.push_back('{first_compare - gap - RESULT_LAG, entry, 3});
 
     wait_line_requests(first_miss_line, second_miss_line, done);
-    void'(find_result(3, tag_of[entry], last_result));
+    void'(find_result(waiter_port, tag_of[entry], last_result));
     void'(find_request(first_miss_line, first_request));
     void'(find_request(second_miss_line, second_request));
 
     // Case set-up: the release comes before the first miss's compare and a
     // lookup is compared in every cycle from it up to that miss's request
-    if (!find_result(3, tag_of[entry], last_result)) begin
+    if (!find_result(waiter_port, tag_of[entry], last_result)) begin
       record(entry, 1'b0, "no result for the waiter of the entry");
       return;
     end
@@ -433,16 +459,16 @@ module lcf_slice_release_tb;
   // ==========================================================================
 
   initial begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+    for (int entry = 0; entry < TABLE; entry++) begin
       run_case(entry);
     end
 
-    if (cases_failed == 0 && cases_passed == ENTRIES) begin
-      $display("survivor: PASS %0d entries, second miss %0d cycles behind the first in each, cycle %0d",
-               cases_passed, REQUEST_GAP, cycle);
+    if (cases_failed == 0 && cases_passed == TABLE) begin
+      $display("survivor: PASS %0d entries (%0d open, %0d reserved), second miss %0d cycles behind the first in each, cycle %0d",
+               cases_passed, ENTRIES, RESERVED, REQUEST_GAP, cycle);
     end else begin
       $display("survivor: FAIL entries %s, first %s", failed_entries, first_failure);
-      $error("survivor: %0d of %0d entries failed", cases_failed, ENTRIES);
+      $error("survivor: %0d of %0d entries failed", cases_failed, TABLE);
     end
     $finish;
   end
