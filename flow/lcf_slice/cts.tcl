@@ -22,9 +22,17 @@ set leaf_args {}
 if {[info exists ::env(CTS_LEAF_SINKS)]} {
   set leaf_args [list -sink_clustering_size $::env(CTS_LEAF_SINKS)]
 }
+
+# Clock gates above x2 are kept from the builder. Left free it upsized
+# nearly every gate, and the 900 MHz slice took 5,548.6 um2 and 39.68 mW
+# against 5,186.2 um2 and 37.91 mW with x2 gates and buffers behind them
+# (run 072).
+set large_clock_gates {ICGx2p67DC_* ICGx3_* ICGx4_* ICGx4DC_* ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*}
+set_dont_use $large_clock_gates
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 15 -load_ratio 0.9 {*}$leaf_args
+unset_dont_use $large_clock_gates
 detailed_placement
 
 # ----------------------------------------------------------------------------
