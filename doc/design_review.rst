@@ -440,3 +440,41 @@ M8   The slave's valids dropped at a cfg reset break     Low       Interface sec
                                                                    wait for them
 ===  ==================================================  ========  ==================================================  =========================================
 
+
+10. Reserved entry (release 1.6), one reviewer
+==============================================
+
+The reserved entry, credit room and tentative grants of specification
+section 2.2 were reviewed from the requirements, the specification and the
+interface specification alone, with cases of one, two and three ports
+keeping their credits. The findings are listed in the table below.
+
+===  ==================================================  ========  ==================================================  =========================================
+No.  Failing case                                        Severity  Fix                                                 Covered by
+===  ==================================================  ========  ==================================================  =========================================
+N1   The next-free entry stays on the reserved entry     High      The next-free entry is reloaded in every cycle in   ``slice test=credit_pair``,
+     after an open entry frees. A lookup without room              which it holds the reserved entry while an open     ``slice test=random``; assertion
+     granted on that free entry then holds the lookup              entry is free, and an outright lookup without room  "lookup beyond its credits found no
+     register for good                                             meets no reserved entry at its compare              open entry", run 072
+N2   With every port beyond its credits, no lookup may   High      None that keeps both aims: every port then looks    ``fabric test=shared_stale``,
+     take the reserved entry, so full-table runs reach             like one that keeps its credits. The open table is  ``slice test=entries``, run 072
+     35 entries, not 36                                            35 entries (``ENTRIES``), which the testbenches
+                                                                   take from the package
+N3   A lookup without room of a line that the reserved   Medium    None. A waiter without a credit there could hold    None (stated in specification 2.2 and
+     entry holds cannot join it, so it requests the                the entry for good. The exception is stated         interface section 8)
+     line again after the entry's first beat
+N4   A port could lose room between two grants while     High      The port is held from a grant with room that may    Assertion "port waits in the reserved
+     its earlier lookup with room joins the reserved               reach the reserved entry (not FREE, next-free, or   entry with W waiters and C credits",
+     entry, and a lookup without room then adds a                  fewer than two open entries free), from the         ``slice test=credit_pair``, run 072
+     waiter beyond its credits                                     compare that joins it, and while it has a waiter
+                                                                   there in a list, its lane or an append
+N5   A lookup without room granted outright could hit    Low       Such a lookup is tentative whenever the reserved    Assertion "lookup beyond its credits
+     the reserved entry and hold the lookup register               entry is within reach, so it never holds the        granted outright met the reserved
+     for a coprocessor round trip                                  register                                            entry", run 072
+N6   "Granted only into an empty lookup register" read   Low       A tentative lookup never holds the register, and    Specification 2.2
+     to stop grants behind tentative lookups                       the next grant may follow in its compare cycle
+N7   A tentative lookup that leaves could pulse the      Low       It produces no append and no event, since the       ``fabric test=shared_stale`` counter
+     lookup and merge events each time                             pulses come from appends                            checks, run 072
+N8   The specification did not say when room is judged   Low       At the grant; room goes with the lookup to its      Specification 2.2
+                                                                   compare
+===  ==================================================  ========  ==================================================  =========================================

@@ -105,7 +105,7 @@ Port                 Dir  Width    Meaning
 ``fill_entry``       in   6        Entry, 36 to 63 dropped as stale
 ``fill_beat``        in   2        Beat index
 ``fill_data``        in   128      Beat
-``stat_lookup``      out  1        Pulse: a lookup was compared
+``stat_lookup``      out  1        Pulse: a lookup completed its compare
 ``stat_merge``       out  1        Pulse: the lookup hit a PENDING entry
 ``stat_miss``        out  1        Pulse: the lookup allocated an entry
 ``stat_fill``        out  1        Pulse: a beat was accepted
@@ -240,7 +240,8 @@ counter reads 1 and the STATUS bit stays set.
 
 A disabled slice (``slice_enable`` bit low) grants no new lookup. Lookups
 already granted, entries and results go on, and the engine port keeps its
-skid buffer. CTRL loads at the cfg_clk edge at which its write's
+skid buffer. A tentative lookup that leaves the lookup register is back in
+its skid buffer and waits there with the others. CTRL loads at the cfg_clk edge at which its write's
 ``axi_bvalid`` rises, and each slice registers it at the next core edge, so
 a write governs every grant from the first edge at which its response can
 be taken.
@@ -318,7 +319,10 @@ in the table below.
 Case                                       Outcome
 =========================================  ==========================================================
 Back-to-back lookups of one line           The second hits the entry the first allocated and is
-                                           merged. One line request is sent
+                                           merged. One line request is sent. The exception: a
+                                           lookup without credit room never joins entry 35, and
+                                           requests the line again after that entry's first beat
+                                           (specification section 2.2)
 Lookup compared in the cycle its entry's   The lookup joins the entry (still PENDING in that cycle)
 first beat is accepted                     and is served from its beats
 Lookup of a line whose entry is ARRIVING   A new entry is allocated and the line is requested again
@@ -329,20 +333,26 @@ Append and lane read on one waiter SRAM    The append wins. The lane reads in th
                                            at most until its node pool is used up
 Append to a list a lane would detach in    The append wins and the pick waits a cycle. The new node
 the same cycle                             is in the list the lane detaches
-Lookups while no entry is free             A lookup is granted only into an empty lookup register,
-                                           so hits and misses wait every other cycle. A miss holds
-                                           the register until an entry is free. Lookups behind it
-                                           wait in the skid buffers
+Lookups while no entry is free             A lookup of a port with credit room is granted only into
+                                           an empty lookup register, so its hits and misses wait
+                                           every other cycle, and a miss holds the register until
+                                           an entry is free. A lookup of any other port is
+                                           tentative: a hit on an open entry joins it, and any
+                                           other outcome leaves the register, the lookup staying in
+                                           its skid buffer (specification section 2.2). Lookups
+                                           behind wait in the skid buffers
 Two misses of one slice in a row           The second line request follows one idle cycle of
                                            ``miss_valid`` after the first transfer
 Empty node pool on a port                  The port is not granted while all its free nodes are
                                            reserved. Other ports go on
 Zero credits on a port                     That lane stops, holding at most one waiter that it has
-                                           read. The other lanes and the front go on. The port is
-                                           granted only while it would keep at most 35 of the 36
-                                           entries without a further credit (specification section
-                                           2.2), so the other ports always find an entry. Two or
-                                           more ports without credit can keep every entry
+                                           read. The other lanes and the front go on. Ports
+                                           without credit keep at most the 35 open entries and
+                                           never hold the lookup register. Entry 35 takes only
+                                           lookups granted with credit room (specification
+                                           section 2.2), so it always frees, and the other ports'
+                                           lookups are granted and answered however many ports
+                                           have no credit
 Two lanes reading one (slot, beat)         One read serves both
 Two lanes reading different slots of one   One per cycle, order free
 bank pair

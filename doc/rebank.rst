@@ -127,12 +127,12 @@ the memories are not critical.
 5. Capacity
 ===========
 
-The line buffer keeps all 64 slots, 128 words in each bank. With
-``ENTRIES`` = 36 only slots 0 to 35 are addressed (addresses 0 to 71 of
-each bank), and addresses 72 to 127 are never read or written. A beat whose
+The line buffer keeps all 64 slots, 128 words in each bank. With a table
+of 36 entries only slots 0 to 35 are addressed (addresses 0 to 71 of each
+bank), and addresses 72 to 127 are never read or written. A beat whose
 entry is 36 to 63 matches no entry and is dropped as stale without a write.
-The full capacity lets ``ENTRIES`` take any value in its accepted range (32
-to 64) with the same macros and floorplan.
+The full capacity lets the table take any size in its accepted range (32 to
+64 entries) with the same macros and floorplan.
 
 6. Withdrawal of the 256x64
 ===========================

@@ -44,9 +44,12 @@ Unit                 Function
 ===================  =========================================================
 ``eng_ingress``      Two-entry skid buffer per engine port, registered ready
 ``ingress_arbiter``  Round robin over the ports that hold a lookup and have a
-                     free, unreserved node; at most one grant per cycle
-``merge_cam``        ``ENTRIES`` entries (state, line, beat mask). Compare
-                     and allocate in one cycle
+                     free, unreserved node; at most one grant per cycle,
+                     outright or tentative (section 2.2)
+``entry_reserve``    Credit room of each port and its hold on the reserved
+                     entry
+``merge_cam``        36 entries (state, line, beat mask). Compare and
+                     allocate in one cycle
 ``miss_queue``       FIFO of allocated entries, whose output register
                      drives the line request
 ``waiter_list``      One per engine port: a 64x28 SRAM of waiter nodes, a
@@ -56,12 +59,13 @@ Unit                 Function
 ``slice_events``     Registered one-cycle event pulses for the top's counters
 ===================  =========================================================
 
-``ENTRIES`` is 36 (accepted range 32 to 64) and is the only sizing parameter.
-It is set so that the placed slice comes nearest the planned 28,000 cells.
-At 36 entries run 017 counts 28,487 cells after the clock tree and hold
-repair, and 48 entries gave 34,025 (run 016). An entry is FREE, PENDING or
-ARRIVING. The entry index is also the line buffer slot and the entry field
-of the coprocessor id.
+The table holds 36 entries (accepted range 32 to 64), its only sizing
+parameter. It is set so that the placed slice comes nearest the planned
+28,000 cells. At 36 entries run 017 counts 28,487 cells after the clock tree
+and hold repair, and 48 entries gave 34,025 (run 016). Entries 0 to 34
+(``ENTRIES``, 35) are open to every lookup, and entry 35 is the reserved
+entry of section 2.2. An entry is FREE, PENDING or ARRIVING. The entry index
+is also the line buffer slot and the entry field of the coprocessor id.
 
 2.2 Merge and allocation
 ------------------------
@@ -80,21 +84,27 @@ Miss, next-free entry held  The next-free entry is written (line, PENDING),
                             pushed into the miss queue, and the lookup joins
                             it
 Miss, no free entry         The lookup register holds until an entry is free
+Tentative lookup that does  The lookup leaves the lookup register and stays
+not complete (below)        in its skid buffer
 ==========================  =================================================
 
 The state and line are written at the end of the compare cycle, so a lookup
 of the same line in the next cycle hits (back-to-back merge). The next-free
 entry is a registered one-hot, and its index is encoded beside the compare.
 When a miss uses it, it is reloaded from the FREE entries with the used one
-masked out, so two misses in a row never take one entry. While no entry is
-free it is reloaded every cycle. At most one entry per line is PENDING at
-any time.
+masked out, so two misses in a row never take one entry. It is also
+reloaded in every cycle in which no entry is free, and in every cycle in
+which it holds the reserved entry while an open entry is free. The lowest
+free entry is taken, so the reserved entry is the next-free entry only
+while no open entry is free. At most one entry per line is PENDING at any
+time.
 
-While no entry is free, the arbiter grants only into an empty lookup
-register, which keeps the compare off the grant path. Every lookup, hit or
-miss, then waits every other cycle. A hit completes in its compare cycle and
-the next grant follows a cycle later. A miss holds the lookup register until
-an entry is free.
+While no entry is free, a lookup that is not tentative is granted only into
+an empty lookup register, which keeps the compare off the grant path, so
+each waits every other cycle. A hit completes in its compare cycle and the
+next grant follows a cycle later. A miss holds the lookup register until an
+entry is free. A tentative lookup never holds it, so the next grant may
+follow in the cycle of its compare.
 
 The miss queue sends one line request every other cycle at most. Because
 ``miss_ready`` reaches only the ``miss_valid`` flop, the output register
@@ -112,36 +122,49 @@ four beats becomes FREE once all its lists are empty, no lane holds work of
 it and no append of it is in flight.
 
 An engine may keep its credits for as long as it likes (interface, section
-4.1), and its waiters then keep their entries. The arbiter bounds what one
-port can keep in this way with two counts, taken each cycle from the state
-of that cycle:
+4.1), and its waiters then keep their entries. Entry 35 is therefore kept
+for ports that can be served without a further credit. A port has credit
+room while its lane holds a credit for each of its waiters (in a list, in
+its lane or reserved at a grant) and for two grants more, since the flag is
+registered. Room is judged at the grant and goes with the lookup to its
+compare. The rules are listed in the table below.
 
-* the entries that hold a waiter of the port (in a list, in its lane or in
-  an append in flight), and one more while a lookup of the port is in the
-  lookup register
-* the port's waiters beyond its credits: every waiter counts until its
-  result is sent (the port's nodes that are taken or reserved, not counting
-  a node in the cycle that it returns to the pool, and the one that its
-  lane holds), less the credits that its lane holds
+==========================  ======================================================
+Lookup granted              May join or take
+==========================  ======================================================
+With credit room            Any entry
+Without credit room         Open entries only. The port is not granted while it has
+                            a waiter in the reserved entry (in a list, in its lane
+                            or in an append), a lookup with room whose compare joins
+                            it, or a grant with room that may reach it
+==========================  ======================================================
 
-A port that returns no further credit keeps at most the smaller of the two.
-The arbiter grants a port only while the smaller count is at most
-ENTRIES - 3 (33). The flag is registered, so the grant of its cycle and of
-the next are counted ahead, and a port without credit keeps at most
-ENTRIES - 1 (35) entries. The other ports therefore always find an entry,
-and their lookups are granted, allocated, requested and answered while that
-engine keeps its credits. A lookup that waits for the bound waits for
-results of its own port, and the latency budgets of section 2.5 do not
-cover it.
+Every waiter in the reserved entry therefore has its credit, so that entry
+always frees, and a port with credit room finds it within one line's round
+trip. A grant may reach the reserved entry when the entry is not FREE, is
+the next-free entry, or may become it at the next reload (fewer than two
+open entries free).
 
-The bound covers one port without credit. Two or more such ports can still
-keep every entry between them. The fabric testbench's run
-``fabric test=shared_stale`` fills each slice's table with lines that all
-four ports wait on, with every beat held, and requires a line request for
-each of the 36 entries. Each port then waits in all 36 entries, 28 waiters
-beyond its credits, and two ports without credit can keep every entry from
-that state, so no bound under which that run passes covers two ports. The
-bound changed no figure of either testbench (run 070).
+A lookup without credit room is granted outright only while an open entry
+is sure to be free at its compare (every lookup in the lookup register in
+the next cycle may take one) and the reserved entry is out of its reach in
+the sense above. Otherwise it is granted tentatively. It stays in its skid
+buffer and leaves it only if its compare completes, which is a hit on an
+open entry or a miss with a free open entry as the next-free entry. A
+tentative lookup that does not complete leaves the lookup register without
+holding it, returns its node reservation and produces no append and no
+event. It is granted again later, in its turn of the round robin. Its port
+is not granted while it is in the lookup register.
+
+A port without credit therefore keeps at most the 35 open entries and never
+holds the lookup register. The other ports' lookups are granted, allocated,
+requested and answered whatever number of ports keeps its credits. A lookup
+without credit room never joins the reserved entry. If that entry holds its
+line, the lookup is granted again until the entry's first beat is accepted,
+and then allocates an open entry and requests the line once more, so it
+does not merge with the reserved entry's lookups. A lookup that waits for
+credit room, for an open entry or for the reserved entry is outside the
+latency budgets of section 2.5.
 
 2.3 Waiter lists
 ----------------
@@ -264,9 +287,7 @@ Figure                         Goal         Measured  Condition
                                                       lookups on shared
                                                       lines, no entry or
                                                       node pool is
-                                                      exhausted, no port is
-                                                      held by the entry
-                                                      bound (section 2.2)
+                                                      exhausted
 ``FIGURE lone_lookup_rate``    at most 0.5  0.436     One engine port alone
 ``FIGURE beat_rate``           0.5          0.500     Beats offered to one
                                                       slice every cycle
@@ -865,9 +886,7 @@ Figure                   Goal            Reason
 =======================  ==============  =======================================
 Die area                 143,500 um2     the 6.0 um outline of section 13.1
 Top cell area            4,891 um2       release 1.1's top, at most
-Power (TT, workload)     321.7 mW        release 1.1, at most, with the
-                                         slices of release 1.5 (8 x 1.62 mW
-                                         more)
+Power (TT, workload)     308.7 mW        release 1.1, at most
 Setup and hold margins   as the fabric   the fabric's limits, unchanged
 =======================  ==============  =======================================
 
@@ -1044,9 +1063,7 @@ limits of section 14.1.
 =======================  ==============  =======================================
 Figure                   Goal            Reason
 =======================  ==============  =======================================
-Slice cell area          5,238 um2       the released slice's 5,171.8 um2,
-                                         and 66 um2 for the entry bound at
-                                         synthesis (release 1.5)
+Slice cell area          5,172 um2       the released slice's 5,171.8 um2
 Top cell area            4,873 um2       5% above the compact top, at most
 Power (TT, workload)     345 mW          332 mW expected, at most
 Die area                 143,500 um2     the compact outline, a limit
@@ -1200,7 +1217,7 @@ limits.
 ============================  ==================  =============================================
 Figure                        Goal                Reason
 ============================  ==================  =============================================
-Base slice cell area          5,238 um2           the grade's slice goal
+Base slice cell area          5,172 um2           the grade's slice goal
 Base top cell area            4,873 um2           the grade's top goal
 Base top power (TT)           345 mW              the grade's bound
 Base top hold slack           at least 6 ps       room for the metal-only change

@@ -14,19 +14,26 @@ no DPI, writes no file and overrides no parameter. The runs are listed in
 ``designs/lcf_slice.json`` and ``designs/lcf_fabric.json``, and the sign-off
 command runs them with ``+period_ns=1.111``. The testbench files are locked.
 The runs ``credit_hold`` and ``cfg_reset_held`` are added by the patch
-``eco/05_bench_mends.patch``, which the build applies to a copy of the
-testbench for both levels (``build/bench_src``, ``make bench-sources``) and
-to revision 2's and revision 3's sources after their own bench patches. Revision 3
-runs ``cfg_reset_held`` alone of the two fabric runs, because its slice is
-the slice's and sign-off's design check allows it 12 runs. The design is built with
-``ENTRIES`` at 36, 64 nodes per port and 8 credits per lane.
+``eco/05_bench_mends.patch``, and the runs ``credit_pair`` by
+``eco/06_bench_credit_pair.patch``. The build applies both, in order, to a
+copy of the testbench for both levels (``build/bench_src``, ``make
+bench-sources``) and to revision 2's and revision 3's sources after their
+own bench patches. The second patch also builds every reference model with
+the whole entry table of 36 entries, since the model refuses a request for
+an entry beyond its size. Sign-off's design check allows a bench 12 runs,
+so revision 2 runs ``credit_hold`` and revision 3 ``cfg_reset_held`` alone
+of the added fabric runs, because their slice is the slice's. The design is
+built with ``ENTRIES`` at 35 open entries and one reserved entry, 64 nodes
+per port and 8 credits per lane. The testbenches take ``ENTRIES`` from the
+package, so their full-table runs fill the 35 open entries.
 
 1.1 Slice runs
 --------------
 
 The slice testbench is ``tb/lcf_slice_tb.sv`` with its test sequences in
 ``tb/slice/lcf_slice_runs.svh``, and the patch adds
-``tb/slice/lcf_slice_mend_runs.svh``. Its eleven runs are listed in the
+``tb/slice/lcf_slice_mend_runs.svh`` and
+``tb/slice/lcf_slice_pair_runs.svh``. Its twelve runs are listed in the
 table below.
 
 ==================  ==========================================================
@@ -39,7 +46,7 @@ latency, seed 1     Request and result latency without contention, beats out
                     lone lookups must take exactly 4 and 6 cycles
 merge, seed 1       Back-to-back merges, a lookup around its entry's first
                     beat
-entries, seed 1     Table full to its last entry, one entry freed at a time,
+entries, seed 1     Open entries full to the last, one entry freed at a time,
                     every entry held by a lane with one credit and two
                     waiters, waiters on every word of interleaved lines
 pool, seed 1        A lone port until its node pool is empty, other ports
@@ -51,6 +58,13 @@ credit_hold,        Port 1 returns no credit and presents 44 lookups of
 seed 1              distinct lines. It must have exactly its 8 results after
                     600 cycles, and ports 0, 2 and 3 then get all 18 results
                     of 6 new lookups each within 1,500 cycles
+credit_pair,        Ports 2 and 3 return no credit and present 28 to 36
+seed 1              lookups of lines of their own each. Each must have
+                    exactly its 8 results after 800 cycles, and ports 0 and
+                    1 then get all 12 results of 6 new lookups each within
+                    1,500 cycles. The same follows with ports 1, 2 and 3
+                    keeping their credits (24 to 32 lookups each) and port
+                    0 alone asking
 ==================  ==========================================================
 
 1.2 Fabric runs
@@ -61,8 +75,8 @@ The fabric testbench is ``tb/lcf_fabric_tb.sv`` with its register map in
 AXI4-Lite master runs on a clock derived from ``cfg_phase`` as the interface
 specification requires: a register on ``core_clk`` samples ``cfg_phase``
 and a flop loads the register's inverse. The patch adds
-``tb/fabric/fabric_mend_runs.svh``. Its eleven runs are listed in the table
-below.
+``tb/fabric/fabric_mend_runs.svh`` and ``tb/fabric/fabric_pair_runs.svh``.
+Its twelve runs are listed in the table below.
 
 ==================  ==========================================================
 Run                 Covers
@@ -72,9 +86,9 @@ latency             Request and result latency against the limits of 8 and 9
                     cycles, interleaved lines, a starved lane. The 32 lone
                     lookups must take exactly 6 and 8 cycles
 shared_stale        Two and eight slices on one line, stale and duplicate
-                    beats, STATUS write one to clear, every slice's entry
-                    table held full twice, slice 5's beat mux with two ports
-                    loaded
+                    beats, STATUS write one to clear, every slice's open
+                    entries held full twice, slice 5's beat mux with two
+                    ports loaded
 axi                 Register map, paired write and read, slice enable,
                     COUNT_CLEAR, stale beats swept across a COUNT read and
                     across COUNT_CLEAR at both ``cfg_phase`` values
@@ -89,6 +103,10 @@ cfg_phase_hold      ``cfg_phase`` held at 0 and at 1 for 2 to 7 core cycles
 credit_hold         The slice run's case on engines 4 to 7: engine 5 without
                     credit, 44 lines, then 18 results for engines 4, 6 and 7
                     within 1,500 cycles, and slice 1's counters after the
+                    drain
+credit_pair         The slice run's first case on slice 2: engines 10 and 11
+                    without credit, then 12 results for engines 8 and 9
+                    within 1,500 cycles, and slice 2's counters after the
                     drain
 cfg_reset_held      A cfg reset with writes held behind an unanswered
                     response: COUNT_CLEAR (the lookups counter must still
@@ -213,29 +231,51 @@ on one side of its boundary, or if no beat is taken at one of the phases.
 2.3 Entry release bench
 -----------------------
 
-The slice's locked testbench lets the append compare of one entry, inverted
-(``distributor.sv:96`` in entry 25), through, so an own bench outside it
-holds the release. It fills the table, frees one entry and then completes a
-second while ports 0 to 2 stream hits onto other PENDING entries, so that a
-lookup is compared in every cycle. Two misses follow back to back, 1, 4, 7
-or 10 cycles after the last result of the completing entry. An entry is
-released in the cycle its last result is on ``eng_rsp_valid`` and can be
-allocated from the next cycle, so the two misses take the free entry and
-then the released one without a hold, and their line requests must leave
-exactly two cycles apart. The case runs once for each of the 36 entries,
-and fails if the ``stat_lookup`` pulses leave a gap between the last result
-and the first request. ``make survivor`` runs it on the RTL and ``make
-test-survivor`` on copies with the compare inverted at entries 25, 0 and
-35. In run 069 the RTL passed and each copy failed on its own entry, as
-below for entry 25.
+The slice's locked testbench lets the append compare of one entry through
+when it is inverted (``append_entry == e`` in ``append_here`` of
+``distributor.sv``), so a bench of its own
+(``tests/survivors/lcf_slice_release_tb.sv``) holds the release. Each case
+fills the 35 open entries from port 3, one waiter on beat 3 in each, frees
+one entry and then completes the entry under test while ports 0 to 2 stream
+hits onto three other PENDING entries, so that a lookup is compared in
+every cycle. Two misses follow back to back, 1, 4, 7 or 10 cycles after the
+last result of the entry under test. An entry is released in the cycle its
+last result is on ``eng_rsp_valid`` and can be allocated from the next
+cycle. The first miss therefore takes the free entry and the second the
+released one without a hold, and their line requests must leave exactly
+two cycles apart. A case also fails if the ``stat_lookup`` pulses leave a
+gap between the last result and the first request, because the rule is
+then not under test.
+
+The case runs once for each of the 35 open entries and once for the
+reserved entry 35. Port 3 has no credit room once the open entries are
+full, so in the reserved case a miss of port 2 takes entry 35, whose beats
+are then held back in the same way. Port 2 keeps its credit room with
+that waiter and its stream hits. The second miss, of port 1 with six
+waiters, has room as well, and takes entry 35 again because the first miss
+has taken the only free open entry.
+
+``make survivor`` runs the bench on the RTL and ``make test-survivor`` on
+copies with the compare inverted at entries 25, 0, 34 and 35, which include
+the last open entry and the reserved one. In run 072 the RTL passed all 36
+cases and each copy failed on its own entry alone. A copy inverted at an
+open entry fails because the second miss takes entry 35 in place of the
+released entry, with its request still two cycles behind the first. The
+copy inverted at entry 35 fails because the second miss holds until the
+late release, as below.
 
 .. code-block:: text
 
-   survivor: PASS 36 entries, second miss 2 cycles behind the first in each, cycle 5147
-   survivor: FAIL entries 25, first entry 25: last result in cycle 3709, requests of entries 26 and 25 in cycles 3715 and 3719, 4 apart where 2 is expected
+   survivor: PASS 36 entries (35 open, 1 reserved), second miss 2 cycles behind the first in each, cycle 5080
+   survivor: FAIL entries 35, first entry 35: last result in cycle 5066, requests of entries 1 and 35 in cycles 5078 and 5082, 4 apart where 2 is expected
 
-A sweep of the inverted compare over all 36 entries failed on each entry
-alone. The mutant stuck at 1 of item 1 in section 4 passes this bench.
+That copy also sets off the design's own assertion on waiters in the
+reserved entry (``entry_reserve.sv``) from the first fill on, since every
+append of port 3 to another entry then counts as a port-3 waiter in entry
+35. In the same run a sweep of the inverted compare over all 36 entries
+failed on each entry alone. The reserved case, run once with each of the
+four gaps, passed on the RTL and failed on that copy with each. The mutant
+stuck at 1 of item 1 in section 4 passes this bench.
 
 3. Results
 ==========
