@@ -5,5 +5,6 @@
 
 .PHONY: model
 
+# One model and its variants alone: make model MODELS=lcf_credits
 model:
-	bash model/run_models.sh
+	MODELS="$(MODELS)" bash model/run_models.sh

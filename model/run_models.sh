@@ -10,6 +10,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=${MODEL_OUT:-$root/build/model}
 threads=${MODEL_THREADS:-2}
 limit=${MODEL_TIME_LIMIT:-300}
+models=${MODELS:-lcf_messages lcf_pipeline lcf_credits}
 failed=0
 
 mkdir -p "$out"
@@ -47,7 +48,7 @@ summary() {
 }
 
 # Models
-for model in lcf_messages lcf_pipeline; do
+for model in $models; do
   start=$(date +%s)
   if check "$model" "$root/model/murphi/$model.m"; then
     echo "PASS $model: $(summary "$model") ($(( $(date +%s) - start )) s)"
@@ -62,7 +63,10 @@ done
 for case in "$root"/tests/cases/models/*.sed; do
   base=$(basename "$case" .sed)
   model=${base%%.*}
-  variant=${base#*.}
+  case " $models " in
+    *" $model "*) ;;
+    *) continue ;;
+  esac
   sed -f "$case" "$root/model/murphi/$model.m" > "$out/$base.m"
   if cmp -s "$out/$base.m" "$root/model/murphi/$model.m"; then
     echo "FAIL $base: the edit changed nothing"
@@ -74,6 +78,10 @@ for case in "$root"/tests/cases/models/*.sed; do
     failed=1
   elif grep -qE "[1-9][0-9]* error\(s\) found" "$out/$base.log"; then
     reason=$(grep -m 1 -A 2 "error trace for the error" "$out/$base.log" | tail -1 | sed 's/^[[:space:]]*//')
+    # A liveness failure prints its property ahead of the trace, with no header
+    if [ -z "$reason" ]; then
+      reason=$(grep -m 1 "violated:" "$out/$base.log" | sed 's/^[[:space:]]*//; s/:$//')
+    fi
     echo "PASS $base: fails as expected ($reason)"
   else
     echo "FAIL $base: stopped without an error trace"
