@@ -139,9 +139,11 @@ Without credit room         Open entries only. The port is not granted while it 
                             it, or a grant with room that may reach it
 ==========================  ======================================================
 
-Every waiter in the reserved entry therefore has its credit, so that entry
-always frees, and a port with credit room finds it within one line's round
-trip. A grant may reach the reserved entry when the entry is not FREE, is
+A lane serves its port's waiters in any order, so the hold keeps a credit
+for every waiter of the port, wherever it waits, for as long as one of them
+is in the reserved entry. Every waiter there therefore gets its result, so
+that entry always frees, and a port with credit room finds it within one
+line's round trip. A grant may reach the reserved entry when the entry is not FREE, is
 the next-free entry, or may become it at the next reload (fewer than two
 open entries free).
 
@@ -278,7 +280,8 @@ cycles after its last result of the one before, at the earliest.
 
 The benches print the figures of the table below, measured over a fixed
 window of their workload run in which the stated condition holds. The
-measured values are those of ``slice test=workload``.
+measured values are those of ``slice test=workload`` at sign-off (run
+072).
 
 =============================  ===========  ========  ========================
 Figure                         Goal         Measured  Condition
@@ -288,7 +291,7 @@ Figure                         Goal         Measured  Condition
                                                       lines, no entry or
                                                       node pool is
                                                       exhausted
-``FIGURE lone_lookup_rate``    at most 0.5  0.436     One engine port alone
+``FIGURE lone_lookup_rate``    at most 0.5  0.424     One engine port alone
 ``FIGURE beat_rate``           0.5          0.500     Beats offered to one
                                                       slice every cycle
 ``FIGURE burst_result_rate``   4.0          4.000     Four lanes each hold a
@@ -1152,14 +1155,14 @@ room that the grade's cell-area goals leave.
 =====  ======  =====  =============  ========================================
 Level  Groups  Cells  Area (um2)     Room under the goal in run 064 (um2)
 =====  ======  =====  =============  ========================================
-Slice  26      260    25.78          57.2 (5,172 against 5,114.8)
-Top    54      540    53.54          58.5 (4,873 against 4,814.5)
+Slice  28      280    27.76          57.2 (5,172 against 5,114.8)
+Top    53      530    52.55          58.5 (4,873 against 4,814.5)
 =====  ======  =====  =============  ========================================
 
-The counts follow each build's placement. They are those of release 1.5:
-the slice's from run 070 and the top's from run 071, on the grade's
-placements of that release. Release 1.4's placements (run 064) gave 29
-groups in the slice (28.75 um2) and 56 at the top (55.52 um2).
+The counts follow each build's placement. They are those of release 1.6
+(run 072), on the grade's placements of that release. Release 1.4's
+placements (run 064) gave 29 groups in the slice (28.75 um2) and 56 at the
+top (55.52 um2), and release 1.5's 26 and 54.
 
 15.3 Order of stages
 --------------------
