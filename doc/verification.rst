@@ -298,7 +298,26 @@ Fabric  before, build/            26 of 30 (1 proved    18 of 20  the six of sec
         signoff_fabric_mutants    equivalent)
 Fabric  after, build/vplus/       30 of 30 (1 proved    20 of 20  none
         fabric_mutants            equivalent)
+Slice   run 072, build/           26 of 30              18 of 20  ``waiter_list.sv:172``,
+        signoff_slice_full                                        ``distributor.sv:98``,
+                                                                  ``merge_cam.sv:283``,
+                                                                  ``entry_reserve.sv:63``,
+                                                                  ``distributor.sv:104`` (2)
 ======  ========================  ====================  ========  ==========================
+
+The row of run 072 is the slice's sign-off of release 1.6. Four of its
+survivors are new draws on lines that the reserved entry changed or moved,
+and no run was added for them in run 072. Two are in the reserved entry's
+rules. ``merge_cam.sv:283`` inverts a bit of the saturating count of free
+open entries, which makes the outright grant rarer or more frequent near a
+full table. ``entry_reserve.sv:63`` (``reserve_join`` stuck at 0) drops the
+hold in the one cycle between a compare that joins the reserved entry and
+its append, and would break the rule only if the port were granted beyond
+its credits in that cycle. The own assertion ``reserved_credit`` would
+report that case, and no run reaches it. The other two
+(``waiter_list.sv:172``, one node's release stuck at 0, and
+``distributor.sv:98``, one list's waiting flag stuck at 0) were not
+analysed.
 
 3.2 Coverage
 ------------
@@ -313,6 +332,8 @@ Slice   before, build/vplus/            100% (310 of 310)    100% (113 of 113)
         slice_coverage_base
 Slice   after, build/vplus/             100% (310 of 310)    100% (113 of 113)
         slice_coverage
+Slice   run 072, build/                 100% (363 of 363)    100% (134 of 134)
+        signoff_slice_full
 Fabric  before, build/vplus/            100% (535 of 535)    100% (181 of 181)
         fabric_coverage_base
 Fabric  after, build/vplus/             100% (535 of 535)    100% (181 of 181)
