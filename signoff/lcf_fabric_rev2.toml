@@ -122,9 +122,9 @@ reason = "each reset pin enters a two-flop synchronizer in its own domain, which
 start  = "build/lcf_fabric/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 except = ["u_axi_regs.read_error*", "u_axi_regs.write_error*", "u_axi_regs.axi_rdata[0]*",
-          "u_axi_regs.axi_rdata[1]*", "u_event_counters.stale_status[6]*", "axi_bresp*", "axi_rresp*", "rev2_*",
-          "_24708_", "_24709_", "_24710_", "_24785_", "_24787_", "_32274__14585", "hold17853"]
-reason = "revision 2 adds the two response registers and changes the ID bits of axi_rdata. The gates that the new cones no longer use are removed (named as in release 1.5's layout), and the next register of the scan chain (u_event_counters.stale_status[6]) takes its scan input from a new register"
+          "u_axi_regs.axi_rdata[1]*", "u_axi_regs.aw_held*", "axi_bresp*", "axi_rresp*", "rev2_*",
+          "_24887_", "_24888_", "_24889_", "_24912_", "_32358__14690", "hold17705"]
+reason = "revision 2 adds the two response registers and changes the ID bits of axi_rdata. The gates that the new cones no longer use are removed (named as in release 1.6's layout), and the next register of the scan chain (u_axi_regs.aw_held) takes its scan input from a new register"
 
 # ----------------------------------------------------------------------------
 # Goals of the ECO

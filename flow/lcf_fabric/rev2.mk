@@ -96,7 +96,7 @@ $(REV2_STAMPS)/eco.sha: $(REV2_DIR)/5_route.odb FORCE
 	$(call content_stamp,$< $(FABRIC_SDC) $(FABRIC_SHIFT_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) flow/common/eco.tcl $(FABRIC_FLOW)/settings.tcl $(FABRIC_FLOW)/eco.tcl $(PNR_HOOKS),$(REV2_ENV))
 
 $(REV2_STAMPS)/refill.sha: $(REV2_DIR)/5_2_eco.odb FORCE
-	$(call content_stamp,$< $(REV2_DIR)/rev2_fillers.txt $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/rev2_refill.tcl,$(REV2_ENV))
+	$(call content_stamp,$< $(REV2_DIR)/rev2_fillers.txt $(REV2_DIR)/rev2_released_status.txt $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/rev2_refill.tcl,$(REV2_ENV))
 
 $(REV2_STAMPS)/final.sha: $(REV2_DIR)/5_3_refill.odb FORCE
 	$(call content_stamp,$< $(FABRIC_SDC) $(SLICE_VIEW_LIBS) $(FABRIC_COMMON_TCL) $(FABRIC_FLOW)/final.tcl,$(REV2_ENV))

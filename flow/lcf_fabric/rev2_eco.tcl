@@ -270,9 +270,16 @@ foreach name $eco::added {
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
 }
+
+# The released cells stay locked through the timing ECO, whose legalization
+# would otherwise move tie cells and the buffers behind them nearer to their
+# ports (two cells, run 072). The refill gives them their status back.
+set status_file [open $::env(RESULTS)/rev2_released_status.txt w]
 dict for {name status} $released_status {
-  [$block findInst $name] setPlacementStatus $status
+  puts $status_file [list $name $status]
 }
+close $status_file
+
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -11,6 +11,16 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Released cells unlocked
+# ----------------------------------------------------------------------------
+set listing [open $::env(RESULTS)/rev2_released_status.txt]
+while {[gets $listing line] >= 0} {
+  lassign $line name status
+  [$block findInst $name] setPlacementStatus $status
+}
+close $listing
+
+# ----------------------------------------------------------------------------
 # Occupied rows
 # ----------------------------------------------------------------------------
 # Cell boxes by row, so that each released filler is checked only against

@@ -132,8 +132,10 @@ proc release_held {names} {
 # ----------------------------------------------------------------------------
 # A held net that a violation names is given back to the router for the
 # next round.
-set max_rounds [expr {[info exists ::env(REV2_ROUTE_ROUNDS)] ? $::env(REV2_ROUTE_ROUNDS) : 8}]
+set max_rounds [expr {[info exists ::env(REV2_ROUTE_ROUNDS)] ? $::env(REV2_ROUTE_ROUNDS) : 20}]
 set last_spots {}
+set stalled 0
+set last_violations -1
 for {set round 1} {$round <= $max_rounds} {incr round} {
   detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
     -output_drc $reports/rev2_route_drc_$round.rpt -verbose 1
@@ -153,15 +155,20 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   # A violation between free nets frees the held nets whose wires cross it
   # too, since the router cannot move a held wire. One that stays from the
-  # round before frees those within 0.5 um of it as well.
+  # round before frees those within 0.5 um of it as well. Once a round
+  # frees no held net and leaves as many violations, the reach grows by 1 um
+  # each round for a violation within 2 um of an earlier one, since a detour
+  # may need the room of wires that do not cross it.
+  set near [ord::microns_to_dbu [expr {$stalled > 0 ? 2.0 : 0.0}]]
   set spots {}
   foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
     set box [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
     set reach 0
     foreach last $last_spots {
       lassign $last lx0 ly0 lx1 ly1
-      if {[lindex $box 0] <= $lx1 && [lindex $box 2] >= $lx0 && [lindex $box 1] <= $ly1 && [lindex $box 3] >= $ly0} {
-        set reach [ord::microns_to_dbu 0.5]
+      if {[lindex $box 0] <= $lx1 + $near && [lindex $box 2] >= $lx0 - $near
+          && [lindex $box 1] <= $ly1 + $near && [lindex $box 3] >= $ly0 - $near} {
+        set reach [ord::microns_to_dbu [expr {$stalled > 0 ? min(1.0 * $stalled, 5.0) : 0.5}]]
       }
     }
     lassign $box bx0 by0 bx1 by1
@@ -183,6 +190,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set before [dict size $held]
   release_held [lsort -unique $named]
   set last_spots $round_spots
+  if {$before == [dict size $held] && $violations >= $last_violations && $last_violations >= 0} {
+    incr stalled
+  }
+  set last_violations $violations
   puts "rev2: routing round $round, $violations violations, [expr {$before - [dict size $held]}] held nets freed"
   if {$violations == 0} {
     break
