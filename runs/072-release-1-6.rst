@@ -20,7 +20,7 @@ The verdicts are listed below, from each run's last line.
    SIGNOFF PASS lcf_slice_1ghz_spare: 30 passed; not applicable: antenna, rebuilt, levels, record
    SIGNOFF PASS lcf_fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
    SIGNOFF PASS lcf_fabric_compact: 30 passed; not applicable: frozen, antenna, rebuilt, record
-{{TOPS}}
+   lcf_fabric_1ghz, lcf_fabric_1ghz_spare, lcf_fabric_1ghz_rev3, lcf_fabric_rev2: running
 
 The first runs of the base and of revision 3 were stopped by the kernel
 when the machine's 47 GB ran out (exit 137): three top runs had overlapped
@@ -169,4 +169,11 @@ sign-off's frozen check passed on it alone.
 6. Not checked
 ==============
 
-{{NOTCHECKED}}
+* No release run from a fresh clone was made, and no layout was compared
+  with a second build. The tops were laid out at four threads (the compact
+  derivative at six), the make default being eight; only the slice was seen
+  to come out identical at four and eight threads.
+* The four new mutant survivors of the slice got no run (verification
+  section 3.1).
+* The case in which a lookup without credit room meets its line in the
+  reserved entry and requests it again has no run.
