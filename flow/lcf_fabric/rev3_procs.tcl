@@ -265,6 +265,114 @@ proc cut_back_wire {net lost_iterms} {
   return $removed
 }
 
+# ----------------------------------------------------------------------------
+# Joining a branch
+# ----------------------------------------------------------------------------
+# The path that a path continues from: the contacts of its first and last
+# points, {level x y} each.
+proc path_ends {path} {
+  lassign $path layer type steps
+  set level [$layer getRoutingLevel]
+  set first {}
+  set last {}
+  foreach step $steps {
+    switch -- [lindex $step 0] {
+      point {
+        set last [list $level [lindex $step 1] [lindex $step 2]]
+        if {$first eq ""} {
+          set first $last
+        }
+      }
+      via {
+        set via [lindex $step 1]
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        set top [[$via getTopLayer] getRoutingLevel]
+        set level [expr {$level == $bottom ? $top : $bottom}]
+        lset last 0 $level
+      }
+    }
+  }
+  return [list $first $last]
+}
+
+# A path walked from its last point back to its first. Vias and patches
+# stay at their point, in the opposite order.
+proc reversed_path {path} {
+  lassign $path layer type steps
+  lassign [path_ends $path] first last
+  set tech [[ord::get_db] getTech]
+  set end_layer [$tech findRoutingLayer [lindex $last 0]]
+  set groups {}
+  foreach step $steps {
+    if {[lindex $step 0] eq "point"} {
+      lappend groups [list $step]
+    } else {
+      lset groups end end+1 $step
+    }
+  }
+  set steps {}
+  foreach group [lreverse $groups] {
+    lappend steps [lindex $group 0] {*}[lreverse [lrange $group 1 end]]
+  }
+  return [list $end_layer $type $steps]
+}
+
+# A branch's wires appended to its kept net, each path starting at a point
+# that the wire already holds, walked backwards where only its last point
+# does. Extraction follows a wire path by path, and a path that starts away
+# from the wire before it is read as a separate piece (net _11447_ of run
+# 072 had partial parasitics at sign-off).
+proc join_branch {net branch} {
+  set kept_paths [wire_paths [$net getWire]]
+  set branch_paths [wire_paths [$branch getWire]]
+  set segments {}
+  set contacts {}
+  foreach path $kept_paths {
+    lassign [path_shapes $path] path_segments path_contacts
+    lappend segments {*}$path_segments
+    lappend contacts {*}$path_contacts
+  }
+  set ordered {}
+  while {[llength $branch_paths] > 0} {
+    set left {}
+    foreach path $branch_paths {
+      lassign [path_ends $path] first last
+      if {[contact_on $first $segments $contacts]} {
+        set next $path
+      } elseif {[contact_on $last $segments $contacts]} {
+        set next [reversed_path $path]
+      } else {
+        lappend left $path
+        continue
+      }
+      lappend ordered $next
+      lassign [path_shapes $next] path_segments path_contacts
+      lappend segments {*}$path_segments
+      lappend contacts {*}$path_contacts
+    }
+    if {[llength $left] == [llength $branch_paths]} {
+      error "rev3: [llength $left] paths of [$branch getName] meet no point of [$net getName]"
+    }
+    set branch_paths $left
+  }
+  odb::dbWire_destroy [$net getWire]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach path [concat $kept_paths $ordered] {
+    lassign $path layer type steps
+    $encoder newPath $layer $type
+    foreach step $steps {
+      switch -- [lindex $step 0] {
+        point { $encoder addPoint [lindex $step 1] [lindex $step 2] }
+        via   { $encoder addTechVia [lindex $step 1] }
+        rect  { $encoder addRect {*}[lrange $step 1 4] }
+      }
+    }
+  }
+  $encoder end
+}
+
 # Length of a wire's segments on M2 to M4, where taps stand, and whether any
 # part of it lies on M6 or above: {length upper}
 proc tap_wire_length {wire} {

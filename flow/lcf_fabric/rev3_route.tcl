@@ -292,7 +292,7 @@ foreach line $branches {
   if {[$branch getWire] eq "NULL"} {
     error "rev3: branch $branch_name of $name was not routed"
   }
-  [$net getWire] append [$branch getWire]
+  join_branch $net $branch
   foreach pin [lrange $line 2 end] {
     lassign [split $pin /] inst_name mterm
     move_pin [[$block findInst $inst_name] findITerm $mterm] $net
