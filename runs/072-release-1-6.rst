@@ -149,6 +149,25 @@ no cell, added 11 nets and rerouted 14 (13 with changed pins) by its change
 report, and ``make rev3-masks`` passed: M2 to M5 and V1 to V4 changed, M6
 and above unchanged.
 
+Revision 3's first sign-off failed ``parasitics`` on one net:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 740 s
+           fail SS: 1 of 41437 loaded nets have no or partial parasitics (unrouted or open?): _11447_
+
+The net gains the spare input ``spare_g22_aoi22/A2`` through a branch, and
+the branch's paths had been appended as the router wrote them, the first
+starting at the spare's pin. The extraction reads a wire path by path, so
+the pieces before the junction stood apart: in its SPEF 10 of the net's 20
+nodes were reached from the driver, and the spare's pin was not. The join
+now orders the branch's paths from the junction outwards, walking a path
+backwards where only its end meets the wire. The open extractor, run alone
+on each layout with the kit's RC rules, left the spare's pin unreached on
+the old layout and reached every node of all five branch nets on the new
+one. The change was routed again with the same result otherwise, and its
+sign-off ran again.
+
 Revision 2's edit on the new fabric added 24 cells and removed 6 (a hold
 buffer, four gates and a tie cell), and its routing did not end clean with
 release 1.5's rule:
