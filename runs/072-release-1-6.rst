@@ -20,16 +20,17 @@ The verdicts are listed below, from each run's last line.
    SIGNOFF PASS lcf_slice_1ghz_spare: 30 passed; not applicable: antenna, rebuilt, levels, record
    SIGNOFF PASS lcf_fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
    SIGNOFF PASS lcf_fabric_compact: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS lcf_fabric_1ghz: 31 passed; not applicable: antenna, rebuilt, record
    SIGNOFF PASS lcf_fabric_1ghz_spare: 31 passed; not applicable: antenna, rebuilt, record
-   lcf_fabric_1ghz, lcf_fabric_1ghz_rev3, lcf_fabric_rev2: running
+   lcf_fabric_1ghz_rev3, lcf_fabric_rev2: running
 
 The first runs of the base and of revision 3 were stopped by the kernel
 when the machine's 47 GB ran out (exit 137): three top runs had overlapped
 for a minute while a queue script counted the running ones wrongly, and
 later two tops, a slice's planted faults and two layouts together. Both ran
-again. The own checks passed on the fabric, the compact derivative and the base
-(``make own-checks``, ``make own-checks-compact``, ``make
-own-checks-spare``).
+again. The own checks passed on the fabric, the compact derivative, the grade and
+the base (``make own-checks``, ``make own-checks-compact``, ``make
+own-checks-1ghz``, ``make own-checks-spare``).
 
 2. The two-port stall
 =====================
