@@ -22,15 +22,19 @@ The verdicts are listed below, from each run's last line.
    SIGNOFF PASS lcf_fabric_compact: 30 passed; not applicable: frozen, antenna, rebuilt, record
    SIGNOFF PASS lcf_fabric_1ghz: 31 passed; not applicable: antenna, rebuilt, record
    SIGNOFF PASS lcf_fabric_1ghz_spare: 31 passed; not applicable: antenna, rebuilt, record
-   lcf_fabric_1ghz_rev3, lcf_fabric_rev2: running
+   SIGNOFF PASS lcf_fabric_1ghz_rev3: 31 passed; not applicable: antenna, rebuilt, record
+   lcf_fabric_rev2: running
 
 The first runs of the base and of revision 3 were stopped by the kernel
 when the machine's 47 GB ran out (exit 137): three top runs had overlapped
 for a minute while a queue script counted the running ones wrongly, and
 later two tops, a slice's planted faults and two layouts together. Both ran
-again. The own checks passed on the fabric, the compact derivative, the grade and
-the base (``make own-checks``, ``make own-checks-compact``, ``make
-own-checks-1ghz``, ``make own-checks-spare``).
+again. The own checks passed on the fabric, the compact derivative, the grade, the
+base and revision 3 (``make own-checks``, ``make own-checks-compact``,
+``make own-checks-1ghz``, ``make own-checks-spare``, ``make
+own-checks-rev3``), ``make rev3-masks`` passed on the revision 3 that
+signed off, and ``make handoff`` built every view, its 108 SDC files read
+back without a warning.
 
 2. The two-port stall
 =====================

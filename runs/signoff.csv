@@ -19,66 +19,66 @@ lcf_fabric,setup_slack_ns,0.050409
 lcf_fabric,synth_cells,18575
 lcf_fabric,timed_endpoints,31226
 lcf_fabric,wire_length_um,902695
-lcf_fabric_1ghz,bench_beat_rate,0.453
+lcf_fabric_1ghz,bench_beat_rate,0.403
 lcf_fabric_1ghz,bench_burst_result_rate,4
-lcf_fabric_1ghz,bench_cycles,3018
-lcf_fabric_1ghz,bench_lone_lookup_rate,0.437
+lcf_fabric_1ghz,bench_cycles,3022
+lcf_fabric_1ghz,bench_lone_lookup_rate,0.45
 lcf_fabric_1ghz,bench_lookup_rate,1
 lcf_fabric_1ghz,bench_request_latency,6
 lcf_fabric_1ghz,bench_result_latency,8
-lcf_fabric_1ghz,cell_area_um2,4860.52
+lcf_fabric_1ghz,cell_area_um2,4731.11
 lcf_fabric_1ghz,core_area_um2,141746
 lcf_fabric_1ghz,die_area_um2,143477
 lcf_fabric_1ghz,excepted_endpoints,8
 lcf_fabric_1ghz,exceptions,8
-lcf_fabric_1ghz,hold_slack_ns,0.002362
+lcf_fabric_1ghz,hold_slack_ns,0.004463
 lcf_fabric_1ghz,max_delays_ns,11
 lcf_fabric_1ghz,period_ns,1
-lcf_fabric_1ghz,power_mw,332.703
-lcf_fabric_1ghz,setup_slack_ns,0.035218
-lcf_fabric_1ghz,synth_cells,18550
+lcf_fabric_1ghz,power_mw,330.536
+lcf_fabric_1ghz,setup_slack_ns,0.020979
+lcf_fabric_1ghz,synth_cells,18453
 lcf_fabric_1ghz,timed_endpoints,31238
-lcf_fabric_1ghz,wire_length_um,696741
-lcf_fabric_1ghz_rev3,bench_beat_rate,0.453
+lcf_fabric_1ghz,wire_length_um,697130
+lcf_fabric_1ghz_rev3,bench_beat_rate,0.403
 lcf_fabric_1ghz_rev3,bench_burst_result_rate,4
-lcf_fabric_1ghz_rev3,bench_cycles,3018
-lcf_fabric_1ghz_rev3,bench_lone_lookup_rate,0.437
+lcf_fabric_1ghz_rev3,bench_cycles,3022
+lcf_fabric_1ghz_rev3,bench_lone_lookup_rate,0.45
 lcf_fabric_1ghz_rev3,bench_lookup_rate,1
 lcf_fabric_1ghz_rev3,bench_request_latency,6
 lcf_fabric_1ghz_rev3,bench_result_latency,8
-lcf_fabric_1ghz_rev3,cell_area_um2,4727.08
+lcf_fabric_1ghz_rev3,cell_area_um2,4809.24
 lcf_fabric_1ghz_rev3,core_area_um2,141746
 lcf_fabric_1ghz_rev3,die_area_um2,143477
 lcf_fabric_1ghz_rev3,excepted_endpoints,8
 lcf_fabric_1ghz_rev3,exceptions,8
-lcf_fabric_1ghz_rev3,hold_slack_ns,0.007845
+lcf_fabric_1ghz_rev3,hold_slack_ns,0.007813
 lcf_fabric_1ghz_rev3,max_delays_ns,11
 lcf_fabric_1ghz_rev3,period_ns,1
-lcf_fabric_1ghz_rev3,power_mw,330.64
-lcf_fabric_1ghz_rev3,setup_slack_ns,0.011704
-lcf_fabric_1ghz_rev3,synth_cells,18462
+lcf_fabric_1ghz_rev3,power_mw,330.642
+lcf_fabric_1ghz_rev3,setup_slack_ns,0.010037
+lcf_fabric_1ghz_rev3,synth_cells,18772
 lcf_fabric_1ghz_rev3,timed_endpoints,31238
-lcf_fabric_1ghz_rev3,wire_length_um,693387
-lcf_fabric_1ghz_spare,bench_beat_rate,0.453
+lcf_fabric_1ghz_rev3,wire_length_um,684298
+lcf_fabric_1ghz_spare,bench_beat_rate,0.403
 lcf_fabric_1ghz_spare,bench_burst_result_rate,4
-lcf_fabric_1ghz_spare,bench_cycles,3018
-lcf_fabric_1ghz_spare,bench_lone_lookup_rate,0.437
+lcf_fabric_1ghz_spare,bench_cycles,3022
+lcf_fabric_1ghz_spare,bench_lone_lookup_rate,0.45
 lcf_fabric_1ghz_spare,bench_lookup_rate,1
 lcf_fabric_1ghz_spare,bench_request_latency,6
 lcf_fabric_1ghz_spare,bench_result_latency,8
-lcf_fabric_1ghz_spare,cell_area_um2,4727.08
+lcf_fabric_1ghz_spare,cell_area_um2,4809.24
 lcf_fabric_1ghz_spare,core_area_um2,141746
 lcf_fabric_1ghz_spare,die_area_um2,143477
 lcf_fabric_1ghz_spare,excepted_endpoints,8
 lcf_fabric_1ghz_spare,exceptions,8
-lcf_fabric_1ghz_spare,hold_slack_ns,0.007845
+lcf_fabric_1ghz_spare,hold_slack_ns,0.007813
 lcf_fabric_1ghz_spare,max_delays_ns,11
 lcf_fabric_1ghz_spare,period_ns,1
-lcf_fabric_1ghz_spare,power_mw,330.639
-lcf_fabric_1ghz_spare,setup_slack_ns,0.011702
-lcf_fabric_1ghz_spare,synth_cells,18550
+lcf_fabric_1ghz_spare,power_mw,330.642
+lcf_fabric_1ghz_spare,setup_slack_ns,0.010037
+lcf_fabric_1ghz_spare,synth_cells,18453
 lcf_fabric_1ghz_spare,timed_endpoints,31238
-lcf_fabric_1ghz_spare,wire_length_um,692448
+lcf_fabric_1ghz_spare,wire_length_um,683829
 lcf_fabric_compact,bench_beat_rate,0.403
 lcf_fabric_compact,bench_burst_result_rate,4
 lcf_fabric_compact,bench_cycles,3022
