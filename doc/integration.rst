@@ -4,21 +4,22 @@ Chip integration
 
 The fabric ``lcf_fabric`` is a hard block of 562.68 x 281.34 um on ASAP7,
 signed off at 900 MHz as release 1.0 (run 050) and, laid out again from
-the mended RTL with the same outline and pins, as release 1.5 (run 071).
-Its figures below are release 1.5's (run 071) unless a run is named. A
-chip carries four of them. This document states what the chip must provide at the
-block's boundary and what it must check there. Port functions and protocols
-are those of the Holme-LCF interface specification, and reset sequencing is
-that of the Holme-LCF specification, section 6. Figures that rest on the
-SRAMs' typical-only views, which are used at every corner with a 10%
-cell-delay derate, are estimates.
+the mended RTL with the same outline and pins, as release 1.5 (run 071)
+and release 1.6 (run 072). Its figures below are release 1.6's (run 072)
+unless a run is named. A chip carries four of them. This document states
+what the chip must provide at the block's boundary and what it must check
+there. Port functions and protocols are those of the Holme-LCF interface
+specification, and reset sequencing is that of the Holme-LCF
+specification, section 6. Figures that rest on the SRAMs' typical-only
+views, which are used at every corner with a 10% cell-delay derate, are
+estimates.
 
 1. Pins
 =======
 
 Signal pins lie on the die edges, supply pins on M9 over the whole die.
 The edges are listed in the table below, with the positions of the final
-DEF of run 071, which keeps release 1.0's pins (origin at the southwest
+DEF of run 072, which keeps release 1.0's pins (origin at the southwest
 corner).
 
 ======  ===============================================  =====  =========  ==========================
@@ -59,22 +60,22 @@ fabric's GDS. No top wire crosses a slice between a pin and its logic.
 ``core_clk`` enters on the west edge at y = 5.20 um, beside the southwest
 corner, on an M6 pin one track (0.032 um) wide. The fabric builds its own
 tree from that pin to the eight slices and the top's registers. On the
-layouts of release 1.5, the registers of both levels arrive 459.4 to
-513.8 ps after the pin at SS (limit 595 ps), with 54.4 ps of skew at SS and
-66.4 ps at FF (``make own-checks``, run 071).
+layouts of release 1.6, the registers of both levels arrive 461.7 to
+520.8 ps after the pin at SS (limit 595 ps), with 59.1 ps of skew at SS and
+67.4 ps at FF (``make own-checks``, run 072).
 
 Every port delay of the constraints counts from the fabric's mean clock
 arrival at its registers, measured from the ``core_clk`` pin. The chip must
 clock the port registers of the engines, the coprocessors and the AXI4-Lite
 master at that latency after the fabric's pin, within 50 ps. The latencies
-that sign-off measured in run 071 are listed in the table below (ps).
+that sign-off measured in run 072 are listed in the table below (ps).
 
 ==============  =====  ======  ======  ======  ==========
 Clock           Mode   SS      TT      FF      Tolerance
 ==============  =====  ======  ======  ======  ==========
-``core_clk``    func   447.6   352.1   299.7   +/- 50
-``cfg_clk``     func   443.7   330.4   267.4   +/- 50
-``core_clk``    shift  448.6   352.6   299.8   +/- 50
+``core_clk``    func   449.3   353.3   300.5   +/- 50
+``cfg_clk``     func   451.2   336.2   272.0   +/- 50
+``core_clk``    shift  450.3   353.7   300.6   +/- 50
 ==============  =====  ======  ======  ======  ==========
 
 The engines and coprocessors use the ``core_clk`` row, and the AXI4-Lite
@@ -155,8 +156,8 @@ Every port, shift mode    core_clk    10,000      2,000   2,000   0
 The fabric's part of a path is the rest of the period, less 33 ps of setup
 uncertainty, under derates of 5% on cells and nets. Every input is driven
 by ``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF. At these
-budgets run 071 left +15.9 ps of setup at SS at the worst input
-(``eng_req_valid[10]``) and +3.2 ps of hold at FF (``scan_in[12]``, a
+budgets run 072 left +50.4 ps of setup at SS at the worst input
+(``eng_req_valid[11]``) and +0.9 ps of hold at FF (``scan_in[14]``, a
 slice's scan input); no output path is among sign-off's worst. An outside register clocked
 50 ps late leaves 395 ps for an engine input, so the chip must time every
 interface path with its own clock latencies.
@@ -169,7 +170,7 @@ alternating every 4 um (8.0 um pitch per rail), over M8 straps of the same
 width and pitch. M7 straps (0.544 um, 10.8 um pitch per rail) join the
 slices' M6 supply straps. Each rail's bumps are 40 um apart, and the other
 rail's are 20 um off in both directions, so every bump lands on a crossing
-of its own rail's M8 and M9 straps. Sign-off (run 071) fed each rail at 98
+of its own rail's M8 and M9 straps. Sign-off (run 072) fed each rail at 98
 such points, each a 1.6 um square on M9. The table below gives their
 positions (um).
 
@@ -192,14 +193,14 @@ belongs to the chip.
 =====  ======  =======  ===========  ===========  =====================
 Level  Share   At TT    VDD          VSS          Run
 =====  ======  =======  ===========  ===========  =====================
-Slice  1.0%    7.0 mV   0.59%        0.64%        070
-Top    2.0%    14.0 mV  1.37%        1.31%        071
-Sum    3.0%    21.0 mV  1.96%        1.95%        071, ``make own-ir``
+Slice  1.0%    7.0 mV   0.59%        0.64%        072
+Top    2.0%    14.0 mV  1.31%        1.25%        072
+Sum    3.0%    21.0 mV  1.90%        1.89%        072, ``make own-ir``
 =====  ======  =======  ===========  ===========  =====================
 
-Power on the fabric's workload is 321.5 mW at TT (run 071), of which
-317.0 mW is the eight slices at 39.62 mW each (run 070). Each rail therefore
-carries 459 mA at 0.70 V, 56.6 mA of it for each slice and 4.7 mA for each
+Power on the fabric's workload is 307.8 mW at TT (run 072), of which
+303.3 mW is the eight slices at 37.91 mW each. Each rail therefore
+carries 440 mA at 0.70 V, 54.2 mA of it for each slice and 4.5 mA for each
 bump on average. These are estimates, because every SRAM is taken at
 1.5 mW. No other corner was analysed.
 
@@ -218,19 +219,20 @@ Port               Dir  Width  Use
 ``scan_out``       out  136    Chain outputs
 =================  ===  =====  ==========================================
 
-The fabric holds 136 chains of 67,309 flops in all. Chains 0 to 7 are the
+The fabric holds 136 chains of 67,373 flops in all. Chains 0 to 7 are the
 top's own, of 605 or 606 flops. Chain 8 + 16s + c is chain c of slice s,
-of 488 flops. The scan flop drives QN only, so three chains invert (chains
-0, 2 and 5); the own scan check's chain report
+of 488 flops for even c and 489 for odd c. The scan flop drives QN only,
+so the 67 chains of odd length invert (chains 0, 2 and 5, and the odd
+chains of every slice); the own scan check's chain report
 (``build/own_checks/scan_fabric/chains.rpt``) gives each chain's length and
 polarity. Every flop shifts on ``core_clk`` at 10 ns (100 MHz), so one load
 of the longest chain takes 606 cycles (6.06 us). The own scan check
-(``make own-checks``, run 071) traced all 136 chains and shifted 49,923
+(``make own-checks``, run 072) traced all 136 chains and shifted 49,859
 bits through them in 862 cycles without a mismatch. Shift mode met setup
-by 7,233 ps at SS and hold by 3.5 ps at FF (run 071). In functional mode
+by 7,220 ps at SS and hold by 1.1 ps at FF (run 072). In functional mode
 ``scan_en`` must be held at 0 and ``scan_mode`` at 0. Capture
 (``scan_mode`` at 1, ``scan_en`` at 0) is timed at the shift clock by the
-project's flat timing check alone, with +7.9 ps of hold at FF (run 071).
+project's flat timing check alone, with +4.5 ps of hold at FF (run 072).
 Capture at the functional clock is not timed.
 
 8. Hand-off views
@@ -273,8 +275,8 @@ fabric's register share. Output paths therefore read 4 to 46 ps less setup
 slack at the fabric (SS, func) than under the project's own constraints,
 and input paths read the same. Reading each SDC back with its netlist,
 SPEF and Liberty gave no warning about a missing object in any of the 108
-files of the nine configurations (``make handoff``, run 071, on the layouts
-of release 1.5).
+files of the nine configurations (``make handoff``, run 072, on the layouts
+of release 1.6).
 
 Revision 2 of the fabric is handed off beside revision 1 under the name
 ``lcf_fabric_rev2`` (GDS, final netlist, SPEF, and the SDC of both modes at
@@ -311,7 +313,7 @@ revision 2, the same top module ``lcf_fabric`` and the same ports, slice,
 clocks, modes and scan chains. It was signed off in run 060 and is
 released as release 1.2. Everything in sections 1 to 9 holds for it except
 what this section gives, and the figures here are the derivative's (run
-060).
+072).
 
 10.1 Outline and pins
 ---------------------
@@ -319,7 +321,7 @@ what this section gives, and the figures here are the derivative's (run
 The slices keep their rows, orientation and order, with 6.0 um channels
 (5.93 to 6.12 um placed) and 6.12 to 6.14 um row ends, and the band between
 the rows is 65.04 um high. The pins by edge are listed in the table below,
-with the positions of the final DEF of run 060.
+with the positions of the final DEF of run 072.
 
 ======  ===============================================  =====  =========  ==========================
 Edge    Pins                                             Count  Layer      Span (um)
@@ -340,8 +342,8 @@ columns are listed in the table below.
 Column  North engines   South engines   Engine pins, x (um)
 ======  ==============  ==============  ===================
 0       0 to 3          16 to 19        20.99 to 119.39
-1       4 to 7          20 to 23        153.27 to 251.67
-2       8 to 11         24 to 27        285.75 to 384.15
+1       4 to 7          20 to 23        153.28 to 251.68
+2       8 to 11         24 to 27        285.76 to 384.16
 3       12 to 15        28 to 31        418.04 to 516.44
 ======  ==============  ==============  ===================
 
@@ -353,18 +355,18 @@ so chip integration can place it without its GDS.
 ----------
 
 The trunk and H-tree are 33 um shorter than the fabric's, so the derivative
-clocks its registers earlier. In release 1.5 its registers of both levels
-arrive 457.0 to 499.1 ps after the ``core_clk`` pin at SS, with 42.0 ps of
-skew at SS and 63.4 ps at FF (``make own-checks-compact``, run 071). The
+clocks its registers earlier. In release 1.6 its registers of both levels
+arrive 452.6 to 500.2 ps after the ``core_clk`` pin at SS, with 47.6 ps of
+skew at SS and 64.1 ps at FF (``make own-checks-compact``, run 072). The
 mean latencies that its port budgets count from are listed in the table
-below (ps, run 071). They replace those of section 2 for the derivative.
+below (ps, run 072). They replace those of section 2 for the derivative.
 
 ==============  =====  ======  ======  ======  ==========
 Clock           Mode   SS      TT      FF      Tolerance
 ==============  =====  ======  ======  ======  ==========
-``core_clk``    func   441.0   347.4   295.9   +/- 50
-``cfg_clk``     func   451.4   337.7   274.0   +/- 50
-``core_clk``    shift  441.2   347.3   295.6   +/- 50
+``core_clk``    func   438.6   346.1   295.2   +/- 50
+``cfg_clk``     func   443.1   330.9   268.2   +/- 50
+``core_clk``    shift  438.9   346.0   295.0   +/- 50
 ==============  =====  ======  ======  ======  ==========
 
 10.3 Power
@@ -389,13 +391,13 @@ at TT).
 =====  ======  ===========  ===========  =====================
 Level  Share   VDD          VSS          Run
 =====  ======  ===========  ===========  =====================
-Slice  1.0%    0.59%        0.64%        070
-Top    2.0%    1.46%        1.37%        071
-Sum    3.0%    2.05%        2.01%        071, own checks
+Slice  1.0%    0.59%        0.64%        072
+Top    2.0%    1.40%        1.31%        072
+Sum    3.0%    1.99%        1.95%        072, own checks
 =====  ======  ===========  ===========  =====================
 
-Power on the fabric's workload is 321.29 mW at TT (run 071, an estimate),
-of which 316.99 mW is the eight slices.
+Power on the fabric's workload is 307.84 mW at TT (run 072, an estimate),
+of which 303.27 mW is the eight slices.
 
 10.4 Hand-off views
 -------------------
@@ -420,7 +422,7 @@ slice's outline, pins, macro places and grid, and the top keeps the
 derivative's outline, pins, bumps and band, so a chip swaps the grade's
 views in without a change to its floorplan. Everything in section 10 holds
 for the grade except what this section gives. Its figures are those of run
-071 (release 1.5).
+072 (release 1.6).
 
 11.1 Clocks
 -----------
@@ -428,23 +430,23 @@ for the grade except what this section gives. Its figures are those of run
 ``core_clk`` runs at 1000 ps and ``cfg_clk``, divided by two at the root, at
 2000 ps. Scan shift stays at 10 ns. The port budgets of section 5 are
 unchanged in ps, so each port leaves 111 ps less inside the fabric. The
-registers of both levels arrive 446.8 to 495.6 ps after the ``core_clk``
-pin at SS, with 48.8 ps of skew at SS and 64.5 ps at FF. The mean
+registers of both levels arrive 458.8 to 504.7 ps after the ``core_clk``
+pin at SS, with 45.9 ps of skew at SS and 61.4 ps at FF. The mean
 latencies that the grade's port budgets count from are listed in the table
-below (ps, sign-off's figures of run 071).
+below (ps, sign-off's figures of run 072).
 
 ==============  =====  ======  ======  ======  ==========
 Clock           Mode   SS      TT      FF      Tolerance
 ==============  =====  ======  ======  ======  ==========
-``core_clk``    func   434.4   342.0   291.2   +/- 50
-``cfg_clk``     func   453.7   339.0   274.9   +/- 50
-``core_clk``    shift  435.0   342.3   291.2   +/- 50
+``core_clk``    func   439.9   345.9   294.1   +/- 50
+``cfg_clk``     func   463.3   345.6   279.7   +/- 50
+``core_clk``    shift  440.7   346.3   294.2   +/- 50
 ==============  =====  ======  ======  ======  ==========
 
 Inside the grade, the top's mean register arrival stays between 30 ps ahead
 of and 10 ps behind each slice's mean at SS and FF, since the slice repairs
 the engine inputs' hold only for a 30 ps lead. Run 064 measured -11.4 to
-+1.6 ps at SS and -20.2 to -7.7 ps at FF, and run 071 -23.9 to -2.6 ps
++1.6 ps at SS and -20.2 to -7.7 ps at FF, and run 072 -22.9 to -2.1 ps
 over both corners. A chip that uses the grade's top
 uses its slice too: the released slice holds those inputs for the release's
 100 ps window, and the grade's slice for 30 ps.
@@ -458,12 +460,12 @@ below (% of 0.70 V at TT).
 =====  ======  ===========  ===========  =====================
 Level  Share   VDD          VSS          Run
 =====  ======  ===========  ===========  =====================
-Slice  1.0%    0.63%        0.68%        071
-Top    2.0%    1.51%        1.42%        071
-Sum    3.0%    2.14%        2.10%        071, own checks
+Slice  1.0%    0.63%        0.68%        072
+Top    2.0%    1.50%        1.41%        072
+Sum    3.0%    2.13%        2.09%        072, own checks
 =====  ======  ===========  ===========  =====================
 
-Power on the fabric's workload at 1000 ps is 332.70 mW at TT (run 071, an
+Power on the fabric's workload at 1000 ps is 330.54 mW at TT (run 072, an
 estimate).
 
 11.3 Hand-off views
@@ -486,8 +488,8 @@ Both keep the grade's module, clock, mode and port names, outlines, pins and
 constraints, so a chip takes the base or revision 3 in place of the grade
 without touching its floorplan or its SDC. On release 1.4's base, revision
 3 needed eight new masks, M2 to M5 and V1 to V4 (Holme-LCF revision 3
-metal-only ECO, section 4), and on release 1.5's base the same eight (run
-071).
+metal-only ECO, section 4), and on release 1.6's base the same eight (run
+072).
 
 12.1 Spare cells
 ----------------
@@ -496,11 +498,11 @@ Every standard cell of the base lies within 20 um of a spare group in the
 slice and within 40 um at the top, straight between centres. A group holds
 one inverter, buffer, NAND2, NOR2, AOI22, OAI22, XOR2, scan flop, tie-high
 and tie-low, with every input on the group's tie-low net and every output
-open. The slice holds 26 groups (run 070) and the top 54 (run 071). A chip ECO takes a spare
-by freeing its inputs from the tie net; the spare flop's clock must then
-join a clock net, which changes the clock tree, so a metal-only change
-should keep to the gates. Revision 3 uses 15 of the top's spares in release
-1.5: 11 gates and four buffers.
+open. The slice holds 28 groups and the top 53 (run 072). A chip ECO
+takes a spare by freeing its inputs from the tie net; the spare flop's
+clock must then join a clock net, which changes the clock tree, so a
+metal-only change should keep to the gates. Revision 3 uses 11 of the
+top's spares in release 1.6: 10 gates and one buffer.
 
 ``make handoff`` writes one spare list for each level, with every spare's
 instance, kind, master, centre and orientation and whether revision 3 uses
@@ -520,6 +522,6 @@ slice. Both tops get an abstract LEF.
 -----------------
 
 The base's top keeps at least +6 ps of hold at sign-off in both modes at SS
-and FF (+7.8 ps at FF in run 071), so that a small
+and FF (+7.8 ps at FF in run 072), so that a small
 edit in the west block needs no repair. The reserve is spent by the
 change: revision 3's own timing report reads the constraints as they stand.

@@ -131,15 +131,18 @@ metal there shuts in the new cell's pins. The router then routes the touched
 nets. After each round, a held net that a violation names is freed for the
 next round, and so is a held net whose wire crosses a violation between
 free nets, since the router cannot move held metal. A violation that stays
-from the round before also frees the held nets within 0.5 um of it. There
-are up to eight rounds. Afterwards every held net gets its own wire back,
-and the stage fails on any violation left in the router's check.
+from the round before also frees the held nets within 0.5 um of it. Once a
+round frees no held net and leaves as many violations, the reach grows by
+1 um a round, to at most 5 um, for a violation within 2 um of an earlier
+one. There are up to twenty rounds. Afterwards every held net gets its own
+wire back, and the stage fails on any violation left in the router's
+check.
 
 In run 058, 15,000 released nets were held and 92 left free over the new
 cells, and the first round ended with no violation. The router rerouted the
 51 nets with changed pins and 57 of the free ones. On the fabric of release
-1.5 (run 070) the first round left 37 violations, shorts between free nets
-in the west block, and the fourth none, with 246 held nets freed and 360
+1.6 (run 072) the first round left 22 violations in the west block, 14 of
+them shorts, and the seventeenth none, with 830 held nets freed and 795
 nets rerouted in all.
 
 3.3 Timing ECO, fill and GDS
@@ -152,6 +155,11 @@ before repair (setup +18.1 ps at SS, hold +11.7 ps at FF), so nothing is
 repaired and nothing is routed again. The routed repair, run with nothing to
 repair, rerouted 44 nets with a non-default rule in run 056, nearly all
 clock nets, whose wires near their pins it rewrites at the default width.
+On the fabric of release 1.6 (run 072) the new ``write_error`` register
+read -23.6 ps of hold in shift mode at SS before repair, and the repair
+added one hold buffer. The released cells stay locked from the edit to the
+refill, since this repair's legalization had moved a tie cell and the
+buffer behind it nearer to their port.
 The released fillers are put back by name where no new cell covers them
 (105 are covered), the gaps are filled with new fillers, and the GDS is
 merged with the slice's released GDS.

@@ -15,7 +15,7 @@ The change is made in metal alone, on the routed and signed-off top of the
 specification, section 15). No cell is added, removed, moved or resized,
 the fill stays, and the wires of the clock trunk and H-tree on M6 and M7
 do not move. The slice is not touched. Figures in this document come from
-run 071, on the base as the repository builds it, unless a run is named.
+run 072, on the base as the repository builds it, unless a run is named.
 
 1. Sources
 ==========
@@ -73,12 +73,12 @@ read multiplexer of ``axi_rdata[0]`` rebuilt in spare kinds.
 Endpoint                    Change                                      Gates
 ==========================  ==========================================  =====
 ``axi_rdata[0]`` D          released value OR (``_03823_`` AND          2
-                            ``_11389_``), the read of word 0: one
+                            ``_11447_``), the read of word 0: one
                             AOI22 and an inverter
-``write_error`` D           released value OR the refused writes to     9
-                            ID and the COUNT words, a cone of seven
-                            NAND2, NOR2 and inverters, and a NOR2 and
-                            an inverter for the OR
+``write_error`` D           released value OR the refused writes to     8
+                            ID and the COUNT words, a cone of six
+                            NAND2 and NOR2, and a NOR2 and an
+                            inverter for the OR
 ==========================  ==========================================  =====
 
 2.2 Spares
@@ -102,27 +102,22 @@ gate's placed neighbours (anchor) and from the centre of the whole change
 =========  ========================  ===================  =========  ==========
 Gate       Function                  Spare                Anchor um  Cone um
 =========  ========================  ===================  =========  ==========
-rev3_0     AOI22                     ``spare_g22_aoi22``  5.2        24.1
-rev3_1     inverter                  ``spare_g22_inv``    5.4        23.4
-rev3_2     NOR2                      ``spare_g40_nor2``   37.4       80.5
-rev3_3     NAND2                     ``spare_g40_nand2``  21.7       80.8
-rev3_4     inverter                  ``spare_g20_inv``    16.0       20.7
-rev3_5     NOR2                      ``spare_g15_nor2``   26.4       44.6
-rev3_6     NOR2                      ``spare_g12_aoi22``  26.1       85.4
-rev3_7     NOR2                      ``spare_g12_nor2``   29.6       85.4
-rev3_8     NOR2                      ``spare_g20_nor2``   17.7       20.1
-rev3_9     NOR2                      ``spare_g40_aoi22``  38.4       80.9
-rev3_10    inverter                  ``spare_g40_inv``    38.0       80.9
-rev3_r0    buffer on ``rev3_n4``     ``spare_g40_buf``    37.5       -
-rev3_r1    buffer on ``rev3_n8``     ``spare_g20_buf``    37.5       -
-rev3_r2    buffer on ``rev3_n10``    ``spare_g22_buf``    31.5       -
-rev3_r3    buffer on ``_08044_``     ``spare_g23_buf``    31.5       -
+rev3_0     AOI22                     ``spare_g22_aoi22``  15.4       6.7
+rev3_1     inverter                  ``spare_g22_inv``    2.2        5.7
+rev3_2     NOR2                      ``spare_g23_nor2``   17.9       24.4
+rev3_3     NAND2                     ``spare_g22_oai22``  89.4       6.8
+rev3_4     NAND2                     ``spare_g22_nand2``  3.9        6.2
+rev3_5     NOR2                      ``spare_g17_aoi22``  16.1       69.9
+rev3_6     NOR2                      ``spare_g17_nor2``   15.0       69.9
+rev3_7     NOR2                      ``spare_g22_nor2``   6.8        6.4
+rev3_8     NOR2                      ``spare_g23_aoi22``  10.8       24.7
+rev3_9     inverter                  ``spare_g23_inv``    9.9        23.7
+rev3_r0    buffer on ``rev3_n5``     ``spare_g22_buf``    35.0       -
 =========  ========================  ===================  =========  ==========
 
-For the buffers, the distance is from the point half way along the
-repeated net (``rev3_r0`` to ``rev3_r2``) and from the tap (``rev3_r3``).
-Five groups give the eleven gates, and four groups the buffers. The
-figures are those of run 071, on the base that the repository builds;
+For the buffer, the distance is from the point half way along the
+repeated net. Three groups give the ten gates and the buffer. The
+figures are those of run 072, on the base that the repository builds;
 ``build/lcf_fabric_1ghz_rev3/reports/rev3_spares.rpt`` lists them for any
 build.
 
@@ -149,7 +144,7 @@ buffer's input, so that the kept net's driver sees a short branch. A
 gaining net with no wire on M6 or above and under 2 um of wire on M2 to M4
 offers no tap that the router can enter, and is routed whole, as a net that
 lost a pin. The touched nets get new guides on M2 to M5 (``5_1_edit.odb``).
-In run 071 six nets keep their wires this way, one of them through a
+In run 072 five nets keep their wires this way, none of them through a
 buffer, and three short ones are routed whole. The stage fails if any cell
 was added, removed, resized or moved.
 
@@ -166,22 +161,28 @@ a branch and its own kept net end with the join, which makes them one net.
 Any other violation between the two would stay, so that branch loses its
 wire, moves on to its next tap and is routed again. Each routed branch then
 joins its kept net and the pins go back, and every held net gets its own
-wire back.
+wire back. A branch's paths are appended in an order in which each starts
+at a point that the wire already holds, a path being walked backwards
+where only its end does, because an extraction reads a wire path by path
+and leaves a path that starts elsewhere apart from the net (sign-off found
+``_11447_`` with partial parasitics in run 072 before this order).
 
 The router's check must then be clean but for the point overlaps where a
 branch meets its kept net, which it lists as overlaps of zero area on that
 net alone, and the ends of a cut-back net's wires that lead to no pin,
 which it lists as dead ends on that net alone. They are written to
-``rev3_route_junctions.rpt`` (one in run 071) and
-``rev3_route_dead_ends.rpt`` (none in run 071; 18 on the base of run 070,
+``rev3_route_junctions.rpt`` (two in run 072) and
+``rev3_route_dead_ends.rpt`` (none in run 072; 18 on the base of run 070,
 where the net into ``write_error`` was cut back under its M6 and M7 wires)
 and judged by sign-off's DRC and LVS. The stage also fails if any
 touched, freed or kept net has different wires on M6 or above than in the
-base. In run 071, 40,703 nets were held and 6 freed over the used spares.
-The router twice found no way into a tap, so every branch moved on twice
-(the branch of ``_04775_`` to an M3 tap 75.8 um from its new pin), and the
-routing then had no violation but the 8 between branches and their kept
-nets.
+base. In run 072, 41,414 nets were held and 4 freed over the used spares.
+Three times the router found no way into a tap, so every branch moved on
+three times (the branch of ``_03823_`` to an M2 tap 30.6 um from its new
+pin). The routing then had 8 violations, seven between branches and their
+kept nets and one corner spacing between the branch of ``_11447_`` and the
+net ``_13250_``, and after the joins the router's check listed the two
+junction overlaps alone.
 
 3.3 Timing, fill and GDS
 ------------------------
@@ -215,22 +216,22 @@ layers         yes     M6, V6 and M7, where the trunk and H-tree run
 
 ``make rev3-masks`` compares the two GDS files layer by layer, flat, and
 every subcell by name. The masks that changed are listed in the table
-below (run 071); every other layer and all 206 subcells are unchanged,
+below (run 072); every other layer and all 192 subcells are unchanged,
 and the check fails on any change outside M1 to M5 and V0 to V4. M1 holds
-15 more shapes, each drawn over an existing one, so its mask does not
+10 more shapes, each drawn over an existing one, so its mask does not
 change.
 
 =========  ============  =================  ========================
 Mask       GDS layer     Changed polygons   Changed area (um2)
 =========  ============  =================  ========================
-M2         20/0          66                 0.622
-V1         21/0          73                 0.024
-V2         25/0          93                 0.030
-M3         30/0          66                 4.272
-V3         35/0          36                 0.016
-M4         40/0          48                 6.624
-V4         45/0          60                 0.035
-M5         50/0          30                 9.863
+M2         20/0          56                 0.502
+V1         21/0          60                 0.019
+V2         25/0          64                 0.021
+M3         30/0          47                 1.506
+V3         35/0          32                 0.014
+M4         40/0          21                 4.179
+V4         45/0          10                 0.006
+M5         50/0          5                  4.825
 =========  ============  =================  ========================
 
 A chip built on the base would need eight new masks, M2 to M5 and V1 to V4.
@@ -238,7 +239,7 @@ A chip built on the base would need eight new masks, M2 to M5 and V1 to V4.
 5. Timing
 =========
 
-Sign-off's worst slacks of the base and of revision 3, both from run 071,
+Sign-off's worst slacks of the base and of revision 3, both from run 072,
 are listed in the table below (ps). The change's paths start and end in
 the AXI4-Lite registers on cfg_clk, at half the core clock's frequency,
 and the hold reserve of the base stays whole.
@@ -246,18 +247,18 @@ and the hold reserve of the base stays whole.
 =======================  ==============  ==============
 Mode and corner          Base            Revision 3
 =======================  ==============  ==============
-func SS setup / hold     +11.7 / +29.5   +11.7 / +29.5
-func FF setup / hold     +204.5 / +7.8   +204.5 / +7.8
-shift SS hold            +22.1           +22.1
-shift FF hold            +7.8            +7.8
-Flat timing, func SS     +6.0            +6.0
+func SS setup / hold     +10.0 / +31.3   +10.0 / +31.3
+func FF setup / hold     +200.1 / +7.8   +200.1 / +7.8
+shift SS hold            +21.6           +21.6
+shift FF hold            +8.8            +8.8
+Flat timing, func SS     +5.5            +5.5
 setup (own check)
 =======================  ==============  ==============
 
 The worst setup path of both lies outside the change, from the
-coprocessor input ``cop_rsp_data[185]`` into the response crossbar's skid
-buffer of port 1. The timing report stage read no slew, capacitance or
-fanout miss on revision 3 (+15.6 ps setup at SS and +9.3 ps hold at FF,
-the figures of the router's extraction). Sign-off counts 32 nets rerouted,
-against 17 in the change report, and no cell added, removed, resized or
+coprocessor input ``cop_rsp_id[6]`` into the response crossbar's skid
+buffer of port 0. The timing report stage read no slew, capacitance or
+fanout miss on revision 3 (+15.1 ps setup at SS and +9.0 ps hold at FF,
+the figures of the router's extraction). Sign-off counts 25 nets rerouted,
+against 14 in the change report, and no cell added, removed, resized or
 moved.

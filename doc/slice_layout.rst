@@ -20,31 +20,32 @@ target still decide where cells go. The clock tree, hold repair and the
 timing ECO add buffers into the free space after that, so the placed figure
 must lie within 3 points of the target, and the later figures are reported
 beside it. The table below gives the figures of the signed-off slice
-(run 043), with standard cells counted without taps and fill.
+(run 072), with standard cells counted without taps and fill.
 
 ===============  ==========  ============  =====================
 Stage            Cells       Cell area     Utilization
                              (um2)
 ===============  ==========  ============  =====================
-Placed           26,695      4,819         54.2%
-Clock tree       29,090      5,092         56.4%
-Routed, final    30,315      5,172         57.1%
+Placed           27,126      4,862         54.5%
+Clock tree       29,431      5,109         56.5%
+Routed, final    30,709      5,186         57.2%
 ===============  ==========  ============  =====================
 
 Macros take 1,796 um2 and the 1,383 taps about 40 um2 of the 12,282 um2
-core at every stage. The 2.9 points between placement and routing are the
-clock tree (274 buffers) and 3,465 hold buffers. The hold repair answers
-the -100 ps minimum input delay of the engine inputs, which the slice
-repairs on the fabric's behalf, and the SRAM inputs' hold at FF.
+core at every stage. The 2.6 points between placement and routing are the
+clock tree (444 buffers, and 618 of the 637 clock gates sized up to x2)
+and 3,287 hold buffers. The hold repair answers the -100 ps minimum input
+delay of the engine inputs, which the slice repairs on the fabric's behalf,
+and the SRAM inputs' hold at FF.
 
-The routed slice shows no cost of the 57.1%. Global routing left one gcell
-one track over its capacity (16 horizontal tracks, at x = 70.1 um,
-y = 56.4 um, between the two bank pairs), detailed routing fell from 2,301
-violations in its first pass to none in its sixth, and the final checks
-report no routing violation, no antenna violation and no slew, capacitance
-or fanout violation (run 043, final stage reports). Setup at SS holds
-41.5 ps and hold at FF 7.2 ps at sign-off. No report calls for a larger
-outline.
+The routed slice shows no cost of the 57.2%. Global routing left one gcell
+edge one track over its adjusted capacity (vertical tracks, at x = 70.68 to
+71.25 um, y = 55.86 to 56.43 um, between the two bank pairs), detailed
+routing fell from 2,293 violations in its first pass to none in its
+sixth, and the final checks report no routing violation, no antenna
+violation and no slew, capacitance or fanout violation (run 072, final
+stage reports). Setup at SS holds 65.2 ps and hold at FF 4.4 ps at
+sign-off. No report calls for a larger outline.
 
 2. Macros
 =========
