@@ -23,16 +23,15 @@ The verdicts are listed below, from each run's last line.
    SIGNOFF PASS lcf_fabric_1ghz: 31 passed; not applicable: antenna, rebuilt, record
    SIGNOFF PASS lcf_fabric_1ghz_spare: 31 passed; not applicable: antenna, rebuilt, record
    SIGNOFF PASS lcf_fabric_1ghz_rev3: 31 passed; not applicable: antenna, rebuilt, record
-   lcf_fabric_rev2: running
+   SIGNOFF OPEN lcf_fabric_rev2 (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, record
 
 The first runs of the base and of revision 3 were stopped by the kernel
 when the machine's 47 GB ran out (exit 137): three top runs had overlapped
 for a minute while a queue script counted the running ones wrongly, and
 later two tops, a slice's planted faults and two layouts together. Both ran
-again. The own checks passed on the fabric, the compact derivative, the grade, the
-base and revision 3 (``make own-checks``, ``make own-checks-compact``,
-``make own-checks-1ghz``, ``make own-checks-spare``, ``make
-own-checks-rev3``), ``make rev3-masks`` passed on the revision 3 that
+again. The own checks passed on all six fabric layouts (``make own-checks``, and
+``make own-checks-rev2``, ``-compact``, ``-1ghz``, ``-spare`` and
+``-rev3``), ``make rev3-masks`` passed on the revision 3 that
 signed off, and ``make handoff`` built every view, its 108 SDC files read
 back without a warning.
 
