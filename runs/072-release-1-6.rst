@@ -191,6 +191,9 @@ until the refill. The edit's frozen table names the six removed cells and
 the scan register after the new ones (``u_axi_regs.aw_held``), and
 sign-off's frozen check passed on it alone.
 
+``make ci`` passed in the working build after the last commit of the
+layouts: 36 of 36 steps in 22 min 12 s.
+
 6. Not checked
 ==============
 
