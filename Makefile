@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 include flow/common/kit.mk
 include tools/tools.mk
-include tools/equiv.mk tools/sim.mk
+include tools/equiv.mk tools/sim.mk tools/threads.mk
 -include flow/lcf_fabric/fabric.mk
 -include flow/lcf_fabric/rev2.mk
 -include flow/lcf_fabric/rev3.mk
