@@ -194,7 +194,7 @@ include flow/spares.mk
 # applied here to a copy for both levels and in revision 2's sources after
 # its own bench patch.
 BENCH_SRC     := build/bench_src
-BENCH_PATCHES := eco/05_bench_mends.patch eco/06_bench_credit_pair.patch
+BENCH_PATCHES := eco/05_bench_mends.patch eco/06_bench_credit_pair.patch eco/07_bench_survivors.patch
 BENCH_COPIED  := $(sort $(wildcard tb/*.sv tb/*/*.sv tb/*/*.svh))
 
 .PHONY: bench-sources

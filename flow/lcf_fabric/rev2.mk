@@ -16,7 +16,7 @@ REV2_STAMPS   := $(REV2_DIR)/stamps
 REV2_LOGS     := $(REV2_DIR)/logs
 REV2_REPORTS  := $(REV2_DIR)/reports
 REV2_PATCHES  := $(addprefix eco/,01_decode_errors.patch 02_id_revision.patch 03_bench.patch 04_xprop.patch \
-                   05_bench_mends.patch 06_bench_credit_pair.patch)
+                   05_bench_mends.patch 06_bench_credit_pair.patch 07_bench_survivors.patch)
 REV2_COPIED   := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv model/*.sv tests/xprop/*.sv))
 REV2_RTL      := $(addprefix $(REV2_SRC)/,$(FABRIC_RTL))
 RELEASED_DIR  := $(FABRIC_DIR)
