@@ -3,19 +3,22 @@ Testbench checks of node and entry release and of the reserved entry
 The slice run pool fills the node pool of every port twice. It checks that a
 port beyond its credits takes its lookups at one a cycle while open entries
 are free, and that every lookup of a refilled pool is answered once. The run
-entries keeps the waiters of each port in their lists, with its lane stopped
+also has one port keep entries 18 to 34 with waiters whose beats are held,
+so that only entries 0 to 17 are free, and checks that the misses of that
+port beyond its credits are still taken at one a cycle. The run entries
+keeps the waiters of each port in their lists, with its lane stopped
 without credit, while every beat of their entries comes in, and checks that
-none of those entries is requested again. The run credit_hold has port 0
-join the reserved entry with the last lookup its credits cover and checks
-that the waiter there is served while the port keeps its credits. The run
-credit_pair has a port without credit room ask for the line of the reserved
-entry. The line must be requested again from an open entry after the
-reserved entry's first beat, and each waiter must be served from its own
-entry.
+none of those entries is requested again. The run credit_hold has each
+port in turn join the reserved entry with the last lookup its credits cover
+and checks that the waiter there is served while the port keeps its
+credits. The run credit_pair has a port without credit room ask for the
+line of the reserved entry. The line must be requested again from an open
+entry after the reserved entry's first beat, and each waiter must be served
+from its own entry.
 
 --- /dev/null
 +++ b/tb/slice/lcf_slice_release_runs.svh
-@@ -0,0 +1,418 @@
+@@ -0,0 +1,513 @@
 +// ============================================================================
 +// lcf_slice_release_runs.svh
 +// Slice tests of node and entry release and the reserved entry
@@ -97,12 +100,9 @@ entry.
 +  // Open entries held by one port
 +  // ==========================================================================
 +
-+  // The port misses on a new line in each open entry, with every beat held,
-+  // and then a port with credit room takes the reserved entry.
-+  task automatic fill_open_entries(string what, int port, int reserving, output int lines [ENTRIES],
-+                                   output int reserved_line);
-+    int            base = model.misses;
-+    manual_fetch_t fetch;
++  // The port misses on a new line in each open entry, with every beat held
++  task automatic miss_every_open_entry(string what, int port, output int lines [ENTRIES]);
++    int base = model.misses;
 +
 +    cop_manual = 1'b1;
 +    entries_used.delete();
@@ -116,10 +116,21 @@ entry.
 +      fail($sformatf("%s: %0d misses of port %0d took %0d entries, all %0d open entries expected",
 +                     what, ENTRIES, port, entries_used.num(), ENTRIES));
 +    end
++  endtask
++
++  // Every open entry held, then a port with credit room takes the reserved
++  // entry
++  task automatic fill_open_entries(string what, int port, int reserving, output int lines [ENTRIES],
++                                   output int reserved_line);
++    int            base;
++    manual_fetch_t fetch;
++
++    miss_every_open_entry(what, port, lines);
++    base = model.misses;
 +    reserved_line = new_line();
 +    lookup(reserving, reserved_line, random_below(8));
 +    wait_issued();
-+    wait_misses(base + ENTRIES + 1);
++    wait_misses(base + 1);
 +    fetch = manual_fetches[manual_fetches.size() - 1];
 +    if (fetch.line != reserved_line || fetch.entry != ENTRIES) begin
 +      fail($sformatf("%s: port %0d with credit room missed with no open entry free and got entry %0d, reserved entry %0d expected",
@@ -216,6 +227,87 @@ entry.
 +  endtask
 +
 +  // ==========================================================================
++  // Free entries in the lowest groups only
++  // ==========================================================================
++
++  localparam int LOW_FREE    = 18;
++  localparam int LOW_ASKED   = 12;
++  localparam int LOW_TIMEOUT = 400;
++
++  // The port takes every open entry and then gets the results of those
++  // below LOW_FREE, so its waiters keep the upper entries with their beats
++  // held. At least three open entries stay free while its new misses take
++  // them from the lowest up, so they are granted outright although the port
++  // is beyond its credits.
++  task automatic low_entries_rate(int port);
++    string  what   = $sformatf("pool low entries of port %0d", port);
++    int     lines [ENTRIES];
++    int     start;
++    int     base;
++    int     span;
++    int     waited = 0;
++    longint from   = -1;
++    longint to     = -1;
++
++    miss_every_open_entry(what, port, lines);
++    foreach (manual_fetches[i]) begin
++      if (manual_fetches[i].entry < LOW_FREE) begin
++        for (int b = 0; b < 4; b++) begin
++          send_beat(manual_fetches[i].line, b);
++        end
++      end
++    end
++    while (model.open_waiters(port) > ENTRIES - LOW_FREE && waited < LOW_TIMEOUT) begin
++      wait_cycles(1);
++      waited++;
++    end
++    wait_cycles(20);
++    if (model.open_waiters(port) != ENTRIES - LOW_FREE) begin
++      fail($sformatf("%s: port %0d holds %0d waiters after the results of entries 0 to %0d, %0d expected",
++                     what, port, model.open_waiters(port), LOW_FREE - 1, ENTRIES - LOW_FREE));
++    end
++
++    // New lines back to back
++    start  = accepted[port];
++    base   = model.misses;
++    waited = 0;
++    entries_used.delete();
++    for (int i = 0; i < LOW_ASKED; i++) begin
++      lookup(port, new_line(), random_below(8));
++    end
++    while (to < 0 && waited < LOW_TIMEOUT) begin
++      wait_cycles(1);
++      waited++;
++      if (from < 0 && accepted[port] > start) begin
++        from = cycle;
++      end
++      if (accepted[port] - start >= LOW_ASKED) begin
++        to = cycle;
++      end
++    end
++    span = (to < 0) ? LOW_TIMEOUT : int'(to - from);
++    if (span > LOW_ASKED) begin
++      fail($sformatf("%s: port %0d beyond its credits took %0d misses in %0d cycles with entries 0 to %0d free and %0d to %0d held, one a cycle expected",
++                     what, port, LOW_ASKED, span, LOW_FREE - 1, LOW_FREE, ENTRIES - 1));
++    end else begin
++      $display("%s: %0d misses beyond the credits taken in %0d cycles with entries 0 to %0d free",
++               what, LOW_ASKED, span, LOW_FREE - 1);
++    end
++    wait_misses(base + LOW_ASKED);
++    foreach (entries_used[e]) begin
++      if (e >= LOW_FREE) begin
++        fail($sformatf("%s: miss of port %0d took entry %0d with entries 0 to %0d free",
++                       what, port, e, LOW_FREE - 1));
++      end
++    end
++    drain(what);
++  endtask
++
++  task automatic run_pool_low_entries();
++    low_entries_rate(2);
++  endtask
++
++  // ==========================================================================
 +  // Entries held by waiters in their lists
 +  // ==========================================================================
 +
@@ -299,25 +391,29 @@ entry.
 +
 +  localparam int BURST = 10;
 +
-+  // Port 0 returns no credit and sends a burst of hits that ends beyond its
-+  // credits. One hit of the burst joins the reserved entry, which holds the
-+  // port until that waiter is sent, so it gets its result from the credits
-+  // the port holds. Its beats come last, after those of every open entry.
-+  task automatic reserved_at_burst(int place);
-+    string what = $sformatf("credit_hold reserved entry at lookup %0d", place + 1);
++  // The port returns no credit and sends a burst of hits that ends beyond
++  // its credits. One hit of the burst joins the reserved entry, which holds
++  // the port until that waiter is sent, so it gets its result from the
++  // credits the port holds. Its beats come last, after those of every open
++  // entry. The open entries and the reserved entry belong to two other
++  // ports.
++  task automatic reserved_at_burst(int port, int place);
++    string what      = $sformatf("credit_hold reserved entry at lookup %0d", place + 1);
++    int    filling   = (port + 3) % 4;
++    int    reserving = (port + 1) % 4;
 +    int    lines [ENTRIES];
 +    int    reserved_line;
-+    int    results = results_on[0];
++    int    results = results_on[port];
 +
-+    fill_open_entries(what, 3, 1, lines, reserved_line);
++    fill_open_entries(what, filling, reserving, lines, reserved_line);
 +    for (int b = 0; b < 4; b++) begin
 +      send_beat(lines[0], b);
 +    end
 +    wait_cycles(40);
 +
-+    starve[0] = 1'b1;
++    starve[port] = 1'b1;
 +    for (int i = 0; i < BURST; i++) begin
-+      lookup(0, (i == place) ? reserved_line : lines[1 + i], random_below(8));
++      lookup(port, (i == place) ? reserved_line : lines[1 + i], random_below(8));
 +    end
 +    wait_cycles(40);
 +    for (int i = 1; i <= BURST; i++) begin
@@ -330,20 +426,22 @@ entry.
 +      send_beat(reserved_line, b);
 +    end
 +    wait_cycles(60);
-+    if (waiter_tag(0, reserved_line) >= 0) begin
-+      fail($sformatf("%s: port 0 kept its credits and its waiter in reserved entry %0d (line 0x%07h) got no result, %0d results and %0d waiters left",
-+                     what, ENTRIES, reserved_line, results_on[0] - results, model.open_waiters(0)));
++    if (waiter_tag(port, reserved_line) >= 0) begin
++      fail($sformatf("%s: port %0d kept its credits and its waiter in reserved entry %0d (line 0x%07h) got no result, %0d results and %0d waiters left",
++                     what, port, ENTRIES, reserved_line, results_on[port] - results, model.open_waiters(port)));
 +    end else begin
-+      $display("%s: port 0 got %0d results with no credit returned, its waiter in reserved entry %0d among them",
-+               what, results_on[0] - results, ENTRIES);
++      $display("%s: port %0d got %0d results with no credit returned, its waiter in reserved entry %0d among them",
++               what, port, results_on[port] - results, ENTRIES);
 +    end
-+    starve[0] = 1'b0;
++    starve[port] = 1'b0;
 +    drain(what);
 +  endtask
 +
 +  task automatic run_credit_hold_reserved();
-+    for (int place = CREDITS - 2; place < CREDITS; place++) begin
-+      reserved_at_burst(place);
++    for (int port = 0; port < 4; port++) begin
++      for (int place = CREDITS - 2; place < CREDITS; place++) begin
++        reserved_at_burst(port, place);
++      end
 +    end
 +  endtask
 +
@@ -451,7 +549,7 @@ entry.
 -      "entries":  run_entries();
 -      "pool":     run_pool();
 +      "entries":  begin run_entries(); run_entries_listed(); end
-+      "pool":     begin run_pool(); run_pool_refill(); end
++      "pool":     begin run_pool(); run_pool_refill(); run_pool_low_entries(); end
        "random":   run_random();
        "reset":    run_reset();
 -      "credit_hold": run_credit_hold();
