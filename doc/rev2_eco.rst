@@ -110,10 +110,18 @@ chains keep their scan-in and scan-out ports.
 
 Every released cell is locked, and the new cells are legalized inside a
 window around the register block, the bounding box of the ``u_axi_regs``
-registers grown by 10 um and cut at the core (1.08 to 52.88 um in x and
-1.08 to 186.58 um in y). A new register starts at its chain neighbour and a
-new gate at the centre of the pins it connects to, so that their wires stay
-short. The script fails if a cell lands outside the window.
+registers grown by 10 um and cut at the core (1.08 to 52.55 um in x and
+1.08 to 183.34 um in y in run 073). A new register starts at its chain
+neighbour. A new gate starts at the centre of the pins it connects to and
+is then moved, four times over all new gates, to the median of the ends of
+its nets' spans, which gives its nets the shortest half-perimeter. The
+centre alone weighs a net by its pin count. On the fabric of release 1.6 it
+placed six gates east of the block, beyond the pair of M5 straps at x =
+46.2 to 46.5 um, whose via stacks at every rail leave few horizontal tracks
+beside the block's densest registers. 14 touched nets crossed the straps
+there (half-perimeter of the touched nets 2,073 um, run 072), against 8
+with the median (1,689 um, run 073). The script fails if a cell lands
+outside the window.
 
 Global routing runs incrementally in the same stage. The wires of the 73
 nets whose pins changed are destroyed there, and those nets get new guides

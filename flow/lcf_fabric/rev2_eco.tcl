@@ -262,6 +262,67 @@ foreach name $eco::added {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# A centre of the pins weighs a net by its pin count. A gate on one long
+# released net was drawn east over the M5 straps at the block's edge, where
+# its registers stand densest, and 14 touched nets crossed them there (run
+# 072). Each new gate is therefore moved, four times in turn, to the median
+# of the ends of its nets' spans, which gives its nets the shortest
+# half-perimeter.
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+for {set turn 0} {$turn < 4} {incr turn} {
+  foreach name $eco::added {
+    set inst [$block findInst $name]
+    if {[dict exists $eco::neighbours $name]} {
+      continue
+    }
+    set ends_x {}
+    set ends_y {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && [[$other getInst] isPlaced]} {
+          lassign [pin_centre $other] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+      if {[llength $xs] > 0} {
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        lappend ends_x [lindex $xs 0] [lindex $xs end]
+        lappend ends_y [lindex $ys 0] [lindex $ys end]
+      }
+    }
+    if {[llength $ends_x] == 0} {
+      continue
+    }
+    set ends_x [lsort -integer $ends_x]
+    set ends_y [lsort -integer $ends_y]
+    set middle [expr {[llength $ends_x] / 2}]
+    set x [expr {([lindex $ends_x [expr {$middle - 1}]] + [lindex $ends_x $middle]) / 2}]
+    set y [expr {([lindex $ends_y [expr {$middle - 1}]] + [lindex $ends_y $middle]) / 2}]
+    set box [$inst getBBox]
+    set x [expr {$x - ([$box xMax] - [$box xMin]) / 2}]
+    set y [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+    set x [expr {min(max($x, $window_x0 + $inner), $window_x1 - $inner)}]
+    set y [expr {min(max($y, $window_y0 + $inner), $window_y1 - $inner)}]
+    $inst setLocation $x $y
+  }
+}
 detailed_placement
 foreach name $eco::added {
   lassign [[$block findInst $name] getLocation] x y
