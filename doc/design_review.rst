@@ -460,9 +460,10 @@ N2   With every port beyond its credits, no lookup may   High      None that kee
      take the reserved entry, so full-table runs reach             like one that keeps its credits. The open table is  ``slice test=entries``, run 072
      35 entries, not 36                                            35 entries (``ENTRIES``), which the testbenches
                                                                    take from the package
-N3   A lookup without room of a line that the reserved   Medium    None. A waiter without a credit there could hold    None (stated in specification 2.2 and
-     entry holds cannot join it, so it requests the                the entry for good. The exception is stated         interface section 8)
-     line again after the entry's first beat
+N3   A lookup without room of a line that the reserved   Medium    None. A waiter without a credit there could hold    ``slice test=credit_pair``, run 073
+     entry holds cannot join it, so it requests the                the entry for good. The exception is stated
+     line again after the entry's first beat                       in specification 2.2 and the
+                                                                   interface, section 8
 N4   A port could lose room between two grants while     High      The port is held from a grant with room that may    Assertion "port waits in the reserved
      its earlier lookup with room joins the reserved               reach the reserved entry (not FREE, next-free, or   entry with W waiters and C credits",
      entry, and a lookup without room then adds a                  fewer than two open entries free), from the         ``slice test=credit_pair``, run 072

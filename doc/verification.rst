@@ -14,8 +14,9 @@ no DPI, writes no file and overrides no parameter. The runs are listed in
 ``designs/lcf_slice.json`` and ``designs/lcf_fabric.json``, and the sign-off
 command runs them with ``+period_ns=1.111``. The testbench files are locked.
 The runs ``credit_hold`` and ``cfg_reset_held`` are added by the patch
-``eco/05_bench_mends.patch``, and the runs ``credit_pair`` by
-``eco/06_bench_credit_pair.patch``. The build applies both, in order, to a
+``eco/05_bench_mends.patch``, the runs ``credit_pair`` by
+``eco/06_bench_credit_pair.patch``, and the slice's checks of section 2.2
+by ``eco/07_bench_survivors.patch``. The build applies them, in order, to a
 copy of the testbench for both levels (``build/bench_src``, ``make
 bench-sources``) and to revision 2's and revision 3's sources after their
 own bench patches. The second patch also builds every reference model with
@@ -185,7 +186,60 @@ as below.
 
    BENCH FAIL bench cycle 2990: entries: entry 22 freed while lane 0 held one of its waiters with no credit (1 waiting)
 
-2.2 Fabric
+2.2 Slice checks of release 1.6's survivors
+-------------------------------------------
+
+Four mutants of the slice's sign-off in run 072 survived, on lines that the
+reserved entry had changed or moved. The bench patch
+``eco/07_bench_survivors.patch`` adds a check for each to an existing run,
+and one for the reserved entry's exception of specification section 2.2,
+so the bench keeps its twelve runs. The checks are listed in the table
+below with the mutant that each catches.
+
+==============================================  ============  ===================================================
+Mutant                                          Run           Check
+==============================================  ============  ===================================================
+``waiter_list.sv:172``, node 41 of port 3       pool          Every port fills its node pool twice, and every
+never released                                                lookup gets exactly one result
+``distributor.sv:98``, ``list_waiting[3]`` of   entries       Each port keeps one waiter listed in every open
+entry 22 stuck at 0                                           entry, its lane without credit, while every beat
+                                                              arrives; none of those entries is requested again
+``merge_cam.sv:283``, the saturated count of    pool          A port beyond its credits takes one lookup a cycle
+group 2 read as 1                                             while open entries are free, from an empty table
+                                                              and with entries 0 to 17 free and 18 to 34 held
+``entry_reserve.sv:63``, ``reserve_join``       credit_hold   Each port in turn keeps its credits and joins
+stuck at 0 for port 1                                         entry 35 with the 7th or the 8th lookup of a burst;
+                                                              its waiter there gets its result
+Reserved entry's exception                      credit_pair   A port without credit room asks for entry 35's
+                                                              line while it is PENDING; the line is requested
+                                                              again from an open entry after entry 35's first
+                                                              beat, and each waiter gets its own fetch's data
+==============================================  ============  ===================================================
+
+Each check fails on its mutant, made as a copy of the RTL, and the twelve
+runs pass on the RTL, in the simulator with seed 1 and in a Verilator build
+without the design's assertions, whose runs took 0.89 s at most. The first
+failures are quoted below in the order of the table. The last line is from
+a copy in which a lookup without room may join the reserved entry
+(``merge_cam.sv:212``, ``hit_reserved`` taken as 0 in ``complete``).
+
+.. code-block:: text
+
+   BENCH FAIL bench cycle 4053: pool fill of port 3: port 3 sent 66 results for 65 lookups answered, a node of its pool given to two waiters
+   BENCH FAIL bench cycle 7492: entries listed on port 3: entry 22 requested again while port 3 still had a waiter in its lists (35 waiters, lane without credit)
+   BENCH FAIL bench cycle 4762: pool low entries of port 2: port 2 beyond its credits took 12 misses in 21 cycles with entries 0 to 17 free and 18 to 34 held, one a cycle expected
+   BENCH FAIL bench cycle 3256: credit_hold reserved entry at lookup 8: port 1 kept its credits and its waiter in reserved entry 35 (line 0x42ccbfa) got no result, 8 results and 2 waiters left
+   BENCH FAIL bench cycle 2720: credit_pair reserved line: port 3 asked line 0xd31fce9 without credit room and the line was requested 1 times, twice expected (reserved entry 35, then an open entry)
+
+The first copies of the count and the join mutants changed every group of
+the count and every port. Sign-off's mutants change one group (entries 12
+to 17) and one port (port 1). Its run in run 073 let both through the first
+checks, which filled the table from empty and joined from port 0 only, so
+the checks were widened to the cases above. A join at the 7th lookup of the
+burst passes on both copies, since the grant in the same cycle keeps the
+hold, and only the 8th reaches them.
+
+2.3 Fabric
 ----------
 
 The checks added to the fabric bench are listed in the table below with the
@@ -228,7 +282,7 @@ is taken at edge h + 3 or later, and must survive a COUNT_CLEAR whose write
 is taken at edge h + 2 or earlier. Each sweep also fails if no step lands
 on one side of its boundary, or if no beat is taken at one of the phases.
 
-2.3 Entry release bench
+2.4 Entry release bench
 -----------------------
 
 The slice's locked testbench lets the append compare of one entry through
@@ -294,7 +348,7 @@ Slice   before, build/vplus/      30 of 30              17 of 20  ``distributor.
         slice_mutants_base                                        ``distributor.sv:97``
 Slice   after, build/vplus/       30 of 30              18 of 20  ``distributor.sv:96`` (2)
         slice_mutants
-Fabric  before, build/            26 of 30 (1 proved    18 of 20  the six of section 2.2
+Fabric  before, build/            26 of 30 (1 proved    18 of 20  the six of section 2.3
         signoff_fabric_mutants    equivalent)
 Fabric  after, build/vplus/       30 of 30 (1 proved    20 of 20  none
         fabric_mutants            equivalent)
@@ -303,21 +357,17 @@ Slice   run 072, build/           26 of 30              18 of 20  ``waiter_list.
                                                                   ``merge_cam.sv:283``,
                                                                   ``entry_reserve.sv:63``,
                                                                   ``distributor.sv:104`` (2)
+Slice   run 073, build/           30 of 30              18 of 20  ``distributor.sv:104`` (2)
+        signoff_slice_full
 ======  ========================  ====================  ========  ==========================
 
-The row of run 072 is the slice's sign-off of release 1.6. Four of its
-survivors are new draws on lines that the reserved entry changed or moved,
-and no run was added for them in run 072. Two are in the reserved entry's
-rules. ``merge_cam.sv:283`` inverts a bit of the saturating count of free
-open entries, which makes the outright grant rarer or more frequent near a
-full table. ``entry_reserve.sv:63`` (``reserve_join`` stuck at 0) drops the
-hold in the one cycle between a compare that joins the reserved entry and
-its append, and would break the rule only if the port were granted beyond
-its credits in that cycle. The own assertion ``reserved_credit`` would
-report that case, and no run reaches it. The other two
-(``waiter_list.sv:172``, one node's release stuck at 0, and
-``distributor.sv:98``, one list's waiting flag stuck at 0) were not
-analysed.
+The rows of runs 072 and 073 are the slice's sign-off of release 1.6,
+before and after the checks of section 2.2. Four survivors of run 072 were
+new draws on lines that the reserved entry had changed or moved, and the
+checks catch all four in run 073. The two that are left are items 1 and 2
+of section 4 (``distributor.sv:104`` is the line that section 4 and the
+table's earlier rows name as ``distributor.sv:96``, moved by the reserved
+entry's changes).
 
 3.2 Coverage
 ------------
@@ -440,7 +490,7 @@ were added, are listed below.
 
 2. ``distributor.sv:96``, ``append_entry == e`` inverted in ``append_here``
    of entry 25, survives the locked testbench and is caught by the entry
-   release bench of section 2.3. Its early release (an append of the entry
+   release bench of section 2.4. Its early release (an append of the entry
    itself in flight) cannot happen, because an append is valid one cycle
    after its compare and beats come at most every other cycle. What remains
    is a release held back in every cycle in which another entry takes an
