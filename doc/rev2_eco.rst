@@ -149,9 +149,13 @@ check.
 In run 058, 15,000 released nets were held and 92 left free over the new
 cells, and the first round ended with no violation. The router rerouted the
 51 nets with changed pins and 57 of the free ones. On the fabric of release
-1.6 (run 072) the first round left 22 violations in the west block, 14 of
-them shorts, and the seventeenth none, with 830 held nets freed and 795
-nets rerouted in all.
+1.6 the gates placed at the centre of their pins (run 072) left 22
+violations in the west block after the first round, 14 of them shorts, and
+the seventeenth none, with 830 held nets freed and 795 nets rerouted in
+all. With the median (run 073), 14,825 nets were held and 65 left free over
+the new cells, the first round left one violation and the fifth none, 160
+held nets were freed, and the routing stage rerouted 159 nets, 196 with the
+timing ECO's.
 
 3.3 Timing ECO, fill and GDS
 ----------------------------
@@ -163,9 +167,10 @@ before repair (setup +18.1 ps at SS, hold +11.7 ps at FF), so nothing is
 repaired and nothing is routed again. The routed repair, run with nothing to
 repair, rerouted 44 nets with a non-default rule in run 056, nearly all
 clock nets, whose wires near their pins it rewrites at the default width.
-On the fabric of release 1.6 (run 072) the new ``write_error`` register
-read -23.6 ps of hold in shift mode at SS before repair, and the repair
-added one hold buffer. The released cells stay locked from the edit to the
+On the fabric of release 1.6 the new ``write_error`` register read -23.6
+ps of hold in shift mode at SS before repair in run 072, and the repair
+added one hold buffer. With its data gate placed nearer to it in run 073 it
+read -46.1 ps, and the repair added two (+8.9 ps after repair). The released cells stay locked from the edit to the
 refill, since this repair's legalization had moved a tie cell and the
 buffer behind it nearer to their port.
 The released fillers are put back by name where no new cell covers them
@@ -207,20 +212,21 @@ The slice's views that revision 2 reads are the released files.
 
 The goals of the revision 2 sign-off were set from the netlist patch before
 its first run and are not loosened. They are listed in the table below with
-the figures of runs 054, 056 and 058.
+the figures of runs 054, 056 and 058 on release 1.0's fabric and of run 073
+on release 1.6's.
 
-==================  =====  =======  =======  =======  =====================================
-Figure              Bound  Run 054  Run 056  Run 058  Basis
-==================  =====  =======  =======  =======  =====================================
-cells_added         400    23       23       23       23 cells, and about 300 smaller
-                                                      fillers in case the comparison
-                                                      counted fill
-cells_removed       200    8        8        8        8 gates, and about 110 fillers
-cells_resized       10     0        0        0        Drivers that the new loads might need
-cells_moved         0      0        0        0        Released cells are locked
-nets_rerouted       400    785      173      131      The 282 nets that the first patch
-                                                      touched, and neighbours
-==================  =====  =======  =======  =======  =====================================
+==================  =====  =======  =======  =======  =======  =====================================
+Figure              Bound  Run 054  Run 056  Run 058  Run 073  Basis
+==================  =====  =======  =======  =======  =======  =====================================
+cells_added         400    23       23       23       26       23 cells, and about 300 smaller
+                                                               fillers in case the comparison
+                                                               counted fill
+cells_removed       200    8        8        8        6        8 gates, and about 110 fillers
+cells_resized       10     0        0        0        0        Drivers that the new loads might need
+cells_moved         0      0        0        0        0        Released cells are locked
+nets_rerouted       400    785      173      131      222      The 282 nets that the first patch
+                                                               touched, and neighbours
+==================  =====  =======  =======  =======  =======  =====================================
 
 Run 054 missed ``nets_rerouted``. The router rerouted 712 released nets
 whose pins did not change, to clear the violations that the first routes of
@@ -230,7 +236,9 @@ neighbour as a special net except those over a new cell (section 3.2) took
 the figure to 173 in run 056, and skipping the routed repair when there is
 nothing to repair (section 3.3) to 131 in run 058. The sign-off comparison
 counts about 20 nets more than the change report, which gives 763, 152 and
-108 for the three runs.
+108 for the three runs. On release 1.6's fabric the figure was 819 in run 072 and is
+222 in run 073 (196 by the change report), after the placement rule of
+section 3.2.
 
 6. Verification
 ===============
