@@ -106,19 +106,19 @@ lcf_fabric_rev2,bench_lone_lookup_rate,0.45
 lcf_fabric_rev2,bench_lookup_rate,1
 lcf_fabric_rev2,bench_request_latency,6
 lcf_fabric_rev2,bench_result_latency,8
-lcf_fabric_rev2,cell_area_um2,4756.71
+lcf_fabric_rev2,cell_area_um2,4756.78
 lcf_fabric_rev2,core_area_um2,156486
 lcf_fabric_rev2,die_area_um2,158304
 lcf_fabric_rev2,excepted_endpoints,8
 lcf_fabric_rev2,exceptions,8
-lcf_fabric_rev2,hold_slack_ns,0.000477
+lcf_fabric_rev2,hold_slack_ns,0.000524
 lcf_fabric_rev2,max_delays_ns,11.111
 lcf_fabric_rev2,period_ns,1.111
-lcf_fabric_rev2,power_mw,307.806
-lcf_fabric_rev2,setup_slack_ns,0.049806
+lcf_fabric_rev2,power_mw,307.804
+lcf_fabric_rev2,setup_slack_ns,0.04993
 lcf_fabric_rev2,synth_cells,18636
 lcf_fabric_rev2,timed_endpoints,31238
-lcf_fabric_rev2,wire_length_um,903412
+lcf_fabric_rev2,wire_length_um,903349
 lcf_slice,bench_beat_rate,0.5
 lcf_slice,bench_burst_result_rate,4
 lcf_slice,bench_lone_lookup_rate,0.424
