@@ -274,9 +274,9 @@ timer can no longer credit the clock path that the port register and the
 fabric's register share. Output paths therefore read 4 to 46 ps less setup
 slack at the fabric (SS, func) than under the project's own constraints,
 and input paths read the same. Reading each SDC back with its netlist,
-SPEF and Liberty gave no warning about a missing object in any of the 108
-files of the nine configurations (``make handoff``, run 072, on the layouts
-of release 1.6).
+SPEF and Liberty gave no warning about a missing object in any of the
+files of the nine configurations (``make handoff``, runs 072 and 073, on
+the layouts of release 1.6).
 
 Revision 2 of the fabric is handed off beside revision 1 under the name
 ``lcf_fabric_rev2`` (GDS, final netlist, SPEF, and the SDC of both modes at
