@@ -50,8 +50,8 @@ IR drop 1.90% (VDD) and 1.89% (VSS), and all 136 scan chains shifted.
 
 ``make handoff`` wrote the views of the three slices and of revision 2
 again and read every SDC file back without a warning. ``make ci`` passed in
-the working build, 36 of 36 steps in 1,741 s, with revision 2's sign-off
-running beside it.
+the working build, 36 of 36 steps in 1,741 s with revision 2's sign-off
+running beside it, and again in 1,101 s after the record's first commit.
 
 2. Revision 2's shorts
 ======================
