@@ -286,10 +286,12 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Each level is rebuilt to GDS, revision 2 is built on the released fabric,
-# the compact derivative from revision 2's sources, the 1 GHz grade's slice
-# and top after them, then the grade's base with spare cells and revision 3
-# on the base's routed top. The sign-off command judges the three slices
+# The testbench copy and the patched sources of revisions 2 and 3 come
+# first, since the sign-off configurations read them and no layout target
+# needs the testbench. Each level is then rebuilt to GDS, revision 2 on the
+# released fabric, the compact derivative from revision 2's sources, the
+# 1 GHz grade's slice and top after them, then the grade's base with spare
+# cells and revision 3 on the base's routed top. The sign-off command judges the three slices
 # side by side, then the six tops two at a time: two fabric runs took up to
 # 41.9 GB of the machine's 47 GB (run 067), so a third does not fit. The
 # project's own checks follow on the six fabric layouts. A release passes
@@ -299,6 +301,7 @@ SIGNOFF_JOBS  ?= 15
 
 .PHONY: signoff release
 signoff:
+	$(MAKE) bench-sources rev2-sources rev3-sources
 	$(MAKE) slice-gds slice-abstract
 	$(MAKE) fabric-gds fabric-views
 	$(MAKE) rev2-gds rev2-report
