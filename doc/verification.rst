@@ -543,6 +543,14 @@ were added, are listed below.
     master clock ran at gate level in runs 048 to 050, whose ``gatesim``
     checks passed every fabric run on the synthesized and final netlists.
 
+11. ``entry_reserve.sv:64``, the term ``grant_valid & grant_covered &
+    reserve_open`` of ``reserve_held`` stuck at 1 in ``u_slice_3``,
+    survives the bench of every top (29 of 30, 20 of 20 in control logic,
+    run 074). ``reserve_held`` stops only ports without credit room, and
+    the fabric's runs without credit room keep engines of slices 1 and 2
+    only, so no port of slice 3 is held by it. The fabric bench has no run
+    for it.
+
 5. Revision 2
 =============
 
