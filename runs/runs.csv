@@ -69,3 +69,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
 071-release-1-5-signoff,2026-12-26,signoff,11.7,0.0,7.8,0,0,35730,4727.1
 072-release-1-6,2026-12-27,signoff,50.4,0.0,0.9,0,0,35892,4754.4
 073-rev2-and-survivors,2026-12-27,signoff,49.9,0.0,0.5,0,0,35912,4756.8
+074-clean-checkout-signoff,2026-12-28,signoff,50.4,0.0,0.9,0,0,35892,4754.4
