@@ -113,5 +113,6 @@ outside it, in the same clone, while later sets ran, and passed.
 ==========
 
 ``make handoff`` and ``make release`` were not run, and no picture was
-drawn, since no layout changed. CI was not run on the fix, which changes
-only the sign-off recipe.
+drawn, since no layout changed. CI (``.ci/run`` with an empty home) ran on
+a fresh clone of ``9f760e1``, the commit of this record's first version,
+and passed 36 of 36 steps in 20 min 35 s.
